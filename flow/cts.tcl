@@ -19,13 +19,16 @@ proc place_clock_buffer {name x y} {
   return $inst
 }
 
-proc join_net {iterms name} {
-  set net [odb::dbNet_create $::block $name]
+# A new net takes its driver's name with _out, because a net that shares
+# an instance's name is read back from SPEF as a pin of that instance.
+proc drive {driver iterms} {
+  set net [odb::dbNet_create $::block [$driver getName]_out]
   $net setSigType CLOCK
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $net
   }
+  [$driver findITerm Y] connect $net
   return $net
 }
 
@@ -38,6 +41,13 @@ proc loads {net} {
   }
   return $found
 }
+
+# Port buffers
+# Sign-off wants a buffer at every port that switches. The resizer skips
+# inputs held by case analysis, so scan_en is released meanwhile.
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports scan_en]
 
 # SRAM clock pins off the tree
 # The tree builder would put the macros on a tree of their own and clock
@@ -71,7 +81,7 @@ foreach inst [$block getInsts] {
 # level splits in two, so every tap lies the same length of trunk from the
 # root. The root stays at the pin because the port's driver is weak.
 set core [$block getCoreArea]
-set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set centre_y [$core yCenter]
 set tap_count 4
 set column [expr {[$core dx] / double($tap_count)}]
 set column_sinks [lrepeat $tap_count {}]
@@ -100,9 +110,7 @@ set tap_inputs {}
 for {set index 0} {$index < $tap_count} {incr index} {
   set x [expr {[$core xMin] + ($index + 0.5) * $column}]
   set tap [place_clock_buffer clk_tap_$index $x $centre_y]
-  set net [join_net [lindex $column_sinks $index] clk_tap_$index]
-  [$tap findITerm Y] connect $net
-  lappend tap_nets $net
+  lappend tap_nets [drive $tap [lindex $column_sinks $index]]
   lappend tap_inputs [$tap findITerm A]
 }
 set branch_inputs {}
@@ -116,14 +124,12 @@ foreach side {west east} first {0 2} {
       lappend branch_loads $iterm
     }
   }
-  set net [join_net $branch_loads clk_trunk_$side]
-  [$branch findITerm Y] connect $net
+  drive $branch $branch_loads
   lappend branch_inputs [$branch findITerm A]
 }
 set pin_box [[[clock_net clk] get1stBTerm] getBBox]
 set root [place_clock_buffer clk_trunk_root [$pin_box xMin] [expr {[$core yMax] - 2 * $dbu}]]
-set net [join_net $branch_inputs clk_trunk_root]
-[$root findITerm Y] connect $net
+drive $root $branch_inputs
 [$root findITerm A] connect [clock_net clk]
 global_connect
 detailed_placement
@@ -142,17 +148,23 @@ lappend leaf_nets [[clock_net aclk] getName]
 # are built.
 foreach net $tap_nets {
   create_clock -name [$net getName] -period [get_property [get_clocks clk] period] \
-    [get_pins [$net getName]/Y]
+    [get_pins [[[$net getFirstOutput] getInst] getName]/Y]
 }
 clock_tree_synthesis -clk_nets [join $leaf_nets] -buf_list [$clock_buffer getName] \
-  -root_buf [$clock_buffer getName] -sink_clustering_enable -repair_clock_nets \
-  -dont_use_dummy_load
+  -root_buf [$clock_buffer getName] -sink_clustering_enable -dont_use_dummy_load
 foreach net $tap_nets {
   delete_clock [get_clocks [$net getName]]
 }
 
 # Clock nets get wire parasitics only once their clocks are propagated.
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Long clock wires
+# A gate whose registers spread along the strip got leaf nets of 120 um,
+# with 137 ps of clock slew at TT where sign-off allows 60, so clock wires
+# get repeaters every 50 um.
+repair_clock_nets -max_wire_length 50
 estimate_parasitics -placement
 
 # Registers below a clock net, through buffers and, unless told not to,
@@ -220,7 +232,7 @@ proc delay_to {groups target} {
       set buffer [odb::dbInst_create $::block $::delay_buffer ${name}_delay_$stage]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      [$buffer findITerm Y] connect [join_net $loads ${name}_delay_$stage]
+      drive $buffer $loads
       [$buffer findITerm A] connect $net
       dict set open $name [list $net [list [$buffer findITerm A]] $registers [expr {$stage + 1}] $step $arrival]
     }
@@ -315,7 +327,7 @@ dict for {name pins} $macros {
   set parent [[[[$nearest getFirstOutput] getInst] findITerm A] getNet]
   set leaf [place_clock_buffer ${name}_clock $pin_x $pin_y]
   [$leaf findITerm A] connect $parent
-  [$leaf findITerm Y] connect [join_net $pins ${name}_clock]
+  drive $leaf $pins
   puts [format "cts: %s clocked beside %s" $name [$nearest getName]]
 }
 global_connect

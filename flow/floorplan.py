@@ -73,6 +73,11 @@ class Plan:
         core = self.block.getCoreArea()
         x_dbu = core.xMin() + site * int(round(x * self.dbu / site))
         y_dbu = core.yMax() - inst.getMaster().getHeight() if north else core.yMin()
+
+        # The macros' M4 pins must lie on the M4 tracks (48 nm pitch), or
+        # the router finds no access to them (DRT-0255), so a north macro
+        # steps down onto the track grid.
+        y_dbu -= y_dbu % 48
         inst.setOrient(orient)
         inst.setLocation(x_dbu, y_dbu)
         inst.setPlacementStatus("FIRM")

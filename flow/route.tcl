@@ -21,7 +21,12 @@ if {$::env(ROUTE_STEP) eq "global"} {
   report_stage groute_initial
 
   # Repair on global route parasitics
-  repair_design
+  # Slews came out up to a third higher once the routed wires were
+  # extracted, so repair aims well under the limits. scan_en is released
+  # meanwhile, since the resizer leaves nets held by case analysis alone.
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 30 -cap_margin 20
+  set_case_analysis 0 [get_ports scan_en]
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/groute_congestion_design.rpt

@@ -20,11 +20,6 @@ foreach lib [concat [corner_libs $tag LVT] [corner_libs $tag SLVT] $macro_libs] 
 }
 read_sdc $sdc
 source flow/parasitics.tcl
-if {[info exists ::env(SPEF)]} {
-  read_spef $::env(SPEF)
-} else {
-  estimate_parasitics -placement
-}
 
 # Clocks stay ideal until a tree drives the clock ports. An ideal clock
 # reaches every register at once, so we take its arrivals as zero.
@@ -44,6 +39,14 @@ if {$mode eq "propagated"} {
 } elseif {$mode ne "ideal"} {
   puts "clock_report: FAIL CLOCKS is $mode, not ideal or propagated"
   exit 1
+}
+
+# The estimate gives clock nets their wires only once the clocks are
+# propagated, so it comes after the mode is set.
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
 }
 
 proc arrival {pin} {
