@@ -41,6 +41,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, the scan muxes of the asynchronous-reset flops and the chains are added on the database after synthesis"
 
+# Register interface
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is one 32-bit word, so the byte offset within the word is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[1]", "s_axi_wdata[2]", "s_axi_wdata[3]", "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "CTRL is the only writable register and holds ENABLE in bit 0 and SCRATCH in bits 15:8; its other bits are reserved and writes to them are dropped"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the block answers OKAY or SLVERR only, and both have bit 0 low"
+
 # Layout and netlist under sign-off
 [files]
 synth = "build/outrigger/1_synth.v"
