@@ -106,6 +106,15 @@ $(REPORTS)/place_ir.rpt: $(STAMPS)/ir
 	  $(TIMED) $(OPENROAD) flow/ir.tcl 2>&1 | tee $(LOGS)/4_4_ir.log
 	mv $(REPORTS)/place_ir.rpt.new $@
 
+# Static drop on the routed design, with its extracted wires
+$(STAMPS)/final_ir: $(OUT)/8_final.odb FORCE
+	$(call stamp,flow/ir.tcl flow/parasitics.tcl flow/kit.tcl $(SDC) $< $(OUT)/final.spef)
+
+$(REPORTS)/final_ir.rpt: $(STAMPS)/final_ir
+	STAGE_IN=$(OUT)/8_final.odb SPEF=$(OUT)/final.spef STAGE=final SOURCES=$(OUT)/bumps_final \
+	  $(TIMED) $(OPENROAD) flow/ir.tcl 2>&1 | tee $(LOGS)/8_ir.log
+	mv $(REPORTS)/final_ir.rpt.new $@
+
 # OpenROAD's save_image fails without a display here, so KLayout draws the DEF.
 PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -146,6 +155,7 @@ check-cases: $(OUT)/4_2_scan.odb
 ci: place
 	python3 -m pytest -q model tests
 	bash tests/check_targets.sh $(OUT)
+	python3 scripts/ir_limit.py $(REPORTS)/place_ir.rpt
 	$(MAKE) ci-flow check-cases
 	openroad -python -exit -no_splash scripts/check_targets.py --floorplan $(OUT)/2_floorplan.odb \
 	  --placed $(OUT)/4_place.odb --settings flow/*.tcl --chains $(REPORTS)/scan_chains.txt
@@ -155,7 +165,8 @@ ci: place
 include flow/backend.mk
 
 # Every stage to GDS, the own checks on the final database, then sign-off
-signoff: $(OUT)/final.gds $(REPORTS)/route.png $(REPORTS)/final_shift_summary.rpt
+signoff: views $(REPORTS)/route.png $(REPORTS)/final_shift_summary.rpt $(REPORTS)/final_ir.rpt
+	python3 scripts/ir_limit.py $(REPORTS)/final_ir.rpt
 	python3 scripts/latency_check.py
 	python3 scripts/xprop_check.py
 	python3 scripts/check_vt.py $(OUT)/8_final.odb

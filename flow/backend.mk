@@ -1,6 +1,8 @@
 # Clock tree, routing, finishing and hand-off views, after placement
 
-.PHONY: cts groute route final gds route-image shift-timing
+.PHONY: cts groute route final gds route-image shift-timing views
+
+VIEWS := $(OUT)/views
 
 cts: $(OUT)/5_cts.odb
 groute: $(OUT)/6_groute.odb
@@ -9,6 +11,8 @@ final: $(OUT)/8_final.odb
 gds: $(OUT)/final.gds
 route-image: $(REPORTS)/route.png
 shift-timing: $(REPORTS)/final_shift_summary.rpt
+views: $(VIEWS)/outrigger.lef $(addprefix $(VIEWS)/outrigger_,slow.lib typical.lib fast.lib) \
+  $(OUT)/final.gds $(OUT)/final.v $(OUT)/final.spef
 
 BACKEND_TCL := flow/kit.tcl flow/corners.tcl flow/parasitics.tcl flow/report.tcl
 
@@ -71,3 +75,12 @@ $(OUT)/final.gds: $(OUT)/final.def $(OUT)/final.lyt
 $(REPORTS)/route.png: $(OUT)/final.def flow/image.py
 	$(TIMED) klayout -zz -rd source=$(OUT)/final.def -rd target=$@ \
 	  -rd lefs="$(PLATFORM_LEFS)" -r flow/image.py 2>&1 | tee $(LOGS)/9_image.log
+
+# Hand-off views: abstract, Liberty at each corner, and the resolved SDC
+
+$(VIEWS)/outrigger.lef: $(OUT)/8_final.odb flow/views.tcl
+	STAGE_IN=$< VIEWS=$(VIEWS) VIEW=abstract $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/9_abstract.log
+
+$(VIEWS)/outrigger_%.lib: $(OUT)/8_final.odb $(OUT)/final.spef $(SDC) flow/views.tcl
+	STAGE_IN=$< SPEF=$(OUT)/final.spef VIEWS=$(VIEWS) VIEW=$* \
+	  $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/9_liberty_$*.log > /dev/null

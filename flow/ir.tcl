@@ -5,7 +5,12 @@ foreach lib [concat $typical_lvt_libs $typical_slvt_libs $macro_libs] {
 }
 read_sdc $::env(SDC_FILE)
 source flow/parasitics.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -67,14 +72,14 @@ close $sources
 # Static drop per rail at the typical corner
 set_pdnsim_net_voltage -net VDD -voltage 0.7
 set_pdnsim_net_voltage -net VSS -voltage 0.0
-report_power > $::env(REPORTS)/place_power.rpt
-set report [open $::env(REPORTS)/place_ir.rpt.new w]
+report_power > $::env(REPORTS)/${stage}_power.rpt
+set report [open $::env(REPORTS)/${stage}_ir.rpt.new w]
 puts $report "bumps: $pitch um pitch per rail, $pad um pads, three rows"
 puts $report "straps: M7 0.288 um at 6.4 um, M8 1.6 um at 12.8 um, M9 1.6 um at 6.4 um per rail"
 foreach net {VDD VSS} {
   utl::teeStringBegin
   analyze_power_grid -net $net -vsrc $::env(SOURCES)/$net.loc \
-    -voltage_file $::env(REPORTS)/place_ir_$net.csv
+    -voltage_file $::env(REPORTS)/${stage}_ir_$net.csv
   set log [utl::teeStringEnd]
   if {![regexp {Worstcase IR drop\s*:\s*([0-9.eE+-]+)\s*V} $log -> worst]} {
     error "no worst drop reported for $net"

@@ -84,3 +84,13 @@ def test_clock_report_unbalanced_tree():
     database = built("4_place.odb")
     expect_failure(["openroad", "-threads", "2", "-no_init", "-no_splash", "-exit", "scripts/clock_report.tcl"],
                    "port register skew over the limit", {"STAGE_IN": str(database), "CLOCKS": "propagated"})
+
+
+def test_ir_rail_over_limit():
+    expect_failure([sys.executable, "scripts/ir_limit.py", str(CASES / "ir_vss_over.rpt")],
+                   "over 3%: VSS 3.30%")
+
+
+def test_ir_rail_missing():
+    expect_failure([sys.executable, "scripts/ir_limit.py", str(CASES / "ir_vss_missing.rpt")],
+                   "gives no drop for VSS")
