@@ -51,7 +51,8 @@ ports                         edge
 ``scan_out``                  east
 ============================  ==============================
 
-Pins are on M4 (horizontal edges) and M5 (vertical edges). The outline and
+Pins are on M5 on the north and south edges and on M4 on the west and
+east edges. The outline and
 exact pin positions are in the block's LEF.
 
 Port budgets
@@ -69,8 +70,10 @@ interface      external delay    driver and load
 ``scan_*``     40% of period     BUFx2, 5 fF
 =============  ================  =================
 
-Every input goes straight to a register beside its pin, and every output
-comes straight from one.
+Every input goes through a port buffer to a register beside its pin,
+and every output comes from one through a port buffer. The exception is
+``out_ready``, which passes the egress stall logic before its register,
+so its 400 ps budget must be met in full on the chip's side.
 
 Power
 -----
@@ -93,3 +96,29 @@ Every flop is on one of 16 scan chains of at most 780 flops, each chain in
 one clock domain. ``scan_in[i]`` feeds chain ``i`` and ``scan_out[i]``
 ends it. ``scan_en`` high selects shift. Clock gates pass the clock while
 ``scan_en`` is high. The SRAM macros are not on the chains.
+
+Hand-off views
+--------------
+
+``make views`` writes these from the routed database into build/outrigger/.
+
+=================================  ===================================================
+file                               content
+=================================  ===================================================
+``final.gds``                      layout, with the SRAM macros as empty cells
+``views/outrigger.lef``            abstract with pins, obstructions and outline
+``views/outrigger_slow.lib``       timing model at SS, extracted wires
+``views/outrigger_typical.lib``    timing model at TT
+``views/outrigger_fast.lib``       timing model at FF
+``views/outrigger.sdc``            the block's constraints as the tools resolved them
+``final.v``                        netlist with scan and the clock tree
+``final.spef``                     extracted parasitics
+=================================  ===================================================
+
+Each Liberty view is written in a run of its own with one corner loaded,
+because with several corners loaded the fast view takes the slow corner's
+clock-to-output delays and hides hold misses at the chip level. The views
+include the input pins' driving cell (BUFx2) from the block's SDC, so the
+chip's own driver is counted twice on input arcs. The SRAM macros have
+typical-only timing, so the slow and fast views are estimates on paths
+through them.
