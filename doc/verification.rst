@@ -90,6 +90,10 @@ scripts/check_vt.py              SLVT share of the standard cells
 scripts/check_targets.py         floorplan, pins, layers and chains
 scripts/clock_report.tcl         insertion delay and skew per domain and at the
                                  port registers
+scripts/ir_limit.py              static drop per rail from flow/ir.tcl, at
+                                 most 3%, at placement and on the routed
+                                 design (stands in for sign-off's ``ir``,
+                                 see signoff/pending)
 ===============================  ==========================================
 
 Each of them fails on a missing input or an unparsed line, and each was
