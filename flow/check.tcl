@@ -36,7 +36,6 @@ foreach line [split $setup_log "\n"] {
 # Macros: placed, inside the core, on the site grid, apart, in R0 or MY
 set core [$block getCoreArea]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -45,6 +44,10 @@ foreach inst [$block getInsts] {
 }
 if {[llength $macros] == 0} {
   fail "macros: none found"
+}
+set m4_tracks {}
+foreach y [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY] {
+  dict set m4_tracks $y 1
 }
 foreach inst $macros {
   set name [$inst getName]
@@ -59,9 +62,21 @@ foreach inst $macros {
       [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     fail "macro $name lies outside the core"
   }
-  set on_row [expr {([$box yMin] - [$core yMin]) % $row_height == 0 || [$box yMax] == [$core yMax]}]
-  if {([$box xMin] - [$core xMin]) % $site_width != 0 || !$on_row} {
+  if {([$box xMin] - [$core xMin]) % $site_width != 0} {
     fail "macro $name is off the site grid at [$box xMin] [$box yMin]"
+  }
+
+  # The router reaches a macro's M4 pins only along M4 tracks.
+  set off_track 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    if {![dict exists $m4_tracks [expr {([$pin yMin] + [$pin yMax]) / 2}]]} {
+      incr off_track
+    }
+  }
+  if {$off_track} {
+    fail "macro $name has $off_track pins off the M4 tracks at [$box xMin] [$box yMin]"
   }
 }
 for {set i 0} {$i < [llength $macros]} {incr i} {
