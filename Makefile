@@ -173,9 +173,9 @@ signoff: views $(REPORTS)/route.png $(REPORTS)/final_shift_summary.rpt $(REPORTS
 	python3 scripts/scan_sim.py --odb $(OUT)/8_final.odb --chains $(REPORTS)/scan_chains.txt
 	openroad -python -exit -no_splash scripts/check_targets.py --floorplan $(OUT)/2_floorplan.odb \
 	  --placed $(OUT)/8_final.odb --settings flow/*.tcl --chains $(REPORTS)/scan_chains.txt
-	STAGE_IN=$(OUT)/8_final.odb CORNER=slow $(OPENROAD) scripts/clock_report.tcl
-	STAGE_IN=$(OUT)/8_final.odb CORNER=fast $(OPENROAD) scripts/clock_report.tcl
-	signoff run signoff/outrigger.toml --out build/signoff/outrigger -j $(NUM_CORES)
+	STAGE_IN=$(OUT)/8_final.odb SPEF=$(OUT)/final.spef CORNER=slow $(OPENROAD) scripts/clock_report.tcl
+	STAGE_IN=$(OUT)/8_final.odb SPEF=$(OUT)/final.spef CORNER=fast $(OPENROAD) scripts/clock_report.tcl
+	signoff run signoff/outrigger.toml --out build/signoff/outrigger -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(OUT)

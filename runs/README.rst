@@ -18,6 +18,8 @@ place-3            placement       +36.0     0         ideal   81,278    n/a    
 place-4            placement       +85.2     0         ideal   0         n/a    13,049 um2, 52%
 route-1            detailed route  n/a       n/a       n/a     0         n/a    stopped, DRT-0255
 cts-2              global route    +7.7      0         +7.8    0         n/a    42,971 cells
+route-2            sign-off (GDS)  +31.0     0         +4.8    0         0      42,971 cells, 54.8%
+route-3            detailed route  +8.6      0         +10.0   0         n/a    stopped in iteration 2
 =================  ==============  ========  ========  ======  ========  =====  ================
 
 Verification runs, which decide no layout figure:
@@ -36,5 +38,24 @@ checks-1           own checks on RTL and on place-4: latency at most 10 cycles, 
 =================  ============================================================================
 
 Records: synth-sets.rst, place-1.rst, place-3.rst, place-4.rst,
-route-1.rst, cts-2.rst, bench-2.rst. From cts-2 on, hold is the worst of
-the slow and fast corners, with the flow's estimated parasitics.
+route-1.rst, cts-2.rst, route-2.rst, route-3.rst, bench-2.rst. From cts-2
+on, hold is the worst of the slow and fast corners. Rows that reach
+sign-off give its figures from extracted parasitics, and the others the
+flow's own timing at the last stage reached. DRC counts the router's
+markers and the deck's markers outside the classes that stock blocks also
+raise.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f977c12, the last change to rtl/ and macros/.
+From here on an RTL change needs a reason from a report, a review or a
+failing test. The outline that the 52% starting utilization gave is fixed
+with it, and signoff/outrigger.toml holds its widths and heights as goals.
+
+=======  ==========  ==========  ============
+outline  width       height      area
+=======  ==========  ==========  ============
+die      319.68 um   83.16 um    26,585 um2
+core     315.36 um   78.84 um    24,863 um2
+=======  ==========  ==========  ============

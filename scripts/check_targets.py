@@ -12,6 +12,8 @@ ASPECT_RATIO = 4.0
 ASPECT_TOLERANCE = 0.01
 HALO_UM = 2.0
 MACRO_ORIENTATIONS = {"R0", "MY"}
+# A north macro steps down onto the M4 tracks, so it may end short of the edge by less than a pitch.
+M4_PITCH_DBU = 48
 SIGNAL_LAYERS = ("M2", "M7")
 SUPPLY_TOP_LAYER = "M9"
 CHAIN_COUNT = 16
@@ -106,13 +108,13 @@ def check_macros(results, block):
             bad_halo.append(inst.getName())
         bbox = inst.getBBox()
         edges = (bbox.xMin() - core.xMin(), bbox.yMin() - core.yMin(), core.xMax() - bbox.xMax(), core.yMax() - bbox.yMax())
-        if min(edges) != 0 or inst.getPlacementStatus() not in FIXED:
+        if not 0 <= min(edges) < M4_PITCH_DBU or inst.getPlacementStatus() not in FIXED:
             bad_edge.append(inst.getName())
         if inst.getOrient() not in MACRO_ORIENTATIONS:
             bad_orient.append(f"{inst.getName()} {inst.getOrient()}")
     count = len(found)
     results.record("macro_halo", not bad_halo, f"{count - len(bad_halo)} of {count} with {HALO_UM:g} um on every side" + listing(bad_halo))
-    results.record("macro_flush", not bad_edge, f"{count - len(bad_edge)} of {count} fixed against a core edge" + listing(bad_edge))
+    results.record("macro_flush", not bad_edge, f"{count - len(bad_edge)} of {count} fixed within one M4 pitch of a core edge" + listing(bad_edge))
     results.record("macro_orientation", not bad_orient, f"{count - len(bad_orient)} of {count} in R0 or MY" + listing(bad_orient))
 
 

@@ -60,6 +60,14 @@ fi
 expect_fail macro_r180 macro_orientation \
   --floorplan "$floorplan" --placed "$scratch/macro_r180.odb" --settings "${settings[@]}" --chains "$chains"
 
+if ! openroad -python -exit -no_splash $cases/macro_off_edge.py "$placed" "$scratch/macro_off_edge.odb" > "$scratch/edit.log" 2>&1; then
+  echo "FAIL: the macro edit did not run"
+  cat "$scratch/edit.log"
+  exit 1
+fi
+expect_fail macro_off_edge macro_flush \
+  --floorplan "$floorplan" --placed "$scratch/macro_off_edge.odb" --settings "${settings[@]}" --chains "$chains"
+
 if [ $missed -gt 0 ]; then
   echo "FAIL: $missed bad inputs passed"
   exit 1
