@@ -1,12 +1,13 @@
 # Clock tree, routing, finishing and hand-off views, after placement
 
-.PHONY: cts groute route final gds route-image shift-timing views
+.PHONY: cts groute route route-eco final gds route-image shift-timing views
 
 VIEWS := $(OUT)/views
 
 cts: $(OUT)/5_cts.odb
 groute: $(OUT)/6_groute.odb
 route: $(OUT)/7_route.odb
+route-eco: $(OUT)/7_eco.odb
 final: $(OUT)/8_final.odb
 gds: $(OUT)/final.gds
 route-image: $(REPORTS)/route.png
@@ -40,12 +41,20 @@ $(OUT)/7_route.odb: $(STAMPS)/route
 	ROUTE_STEP=detailed STAGE_IN=$(OUT)/6_groute.odb STAGE_OUT=$@ \
 	  $(TIMED) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log
 
+# Last clock and hold fixes on the routed database
+$(STAMPS)/route_eco: $(OUT)/7_route.odb FORCE
+	$(call stamp,flow/route_eco.tcl $(BACKEND_TCL) $(SDC) $<)
+
+$(OUT)/7_eco.odb: $(STAMPS)/route_eco
+	STAGE_IN=$(OUT)/7_route.odb STAGE_OUT=$@ \
+	  $(TIMED) $(OPENROAD) flow/route_eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
+
 # Fill, netlist, DEF, SPEF and extracted timing
-$(STAMPS)/final: $(OUT)/7_route.odb FORCE
+$(STAMPS)/final: $(OUT)/7_eco.odb FORCE
 	$(call stamp,flow/finish.tcl $(BACKEND_TCL) $(SDC) $<)
 
 $(OUT)/8_final.odb: $(STAMPS)/final
-	STAGE_IN=$(OUT)/7_route.odb STAGE_OUT=$@ \
+	STAGE_IN=$(OUT)/7_eco.odb STAGE_OUT=$@ \
 	  $(TIMED) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/8_final.log
 
 $(OUT)/final.def $(OUT)/final.v $(OUT)/final.spef: $(OUT)/8_final.odb
