@@ -8,39 +8,51 @@ words. A page that would not fit in 4 KB is sent raw. It is one flat block
 in ASAP7 at 1.06 GHz, with 15 SRAM macros in a 4:1 strip between the CXL
 controller to the north and the DRAM controller to the south.
 
-![Placed layout](runs/place.png)
+![Routed layout](runs/route.png)
 
-The design is **not signed off**. The trial netlist is placed and meets
-its placement targets. Its clock tree and global route meet setup and hold
-at the slow and fast corners with the flow's estimated parasitics (cts-2),
-but detailed routing, the GDS and the full sign-off run have not finished.
-Every open item is listed below.
+The design is **not signed off**. The last full sign-off run (route-4, on
+the routed GDS, both modes, SS, TT and FF) ended in SIGNOFF FAIL with two
+checks failing, `slack` (one shift-mode hold path at FF, -2.6 ps) and
+`clocks` (one port register 3.3 ps outside the skew window, and seven
+clock pins up to 2.4 ps over the slew limit at TT). `power` and `ir` are
+open, because the command stops on a macro power that the design has no
+instance of (signoff/pending). The fixes for the two failing checks are a
+scripted stage on the routed database (flow/route_eco.tcl), whose run is
+route-5. Every open item is listed below.
 
 ## Targets and results
 
-Each figure names the run that made it (runs/README.rst).
+Each figure names the run that made it (runs/README.rst). Sign-off figures
+come from `signoff run` with extracted parasitics.
 
 | target | requirement | result | run |
 |---|---|---|---|
-| core clock | 0.943 ns at SS, 0.63 V, 100 C | placed WNS +85.2 ps, TNS 0 (ideal clocks) | place-4 |
-| AXI clock | 1.886 ns, from `clk` | met at placement | place-4 |
-| placed WNS at the trial netlist | no worse than -47 ps | +85.2 ps | place-4 |
-| hold at FF | met | +7.8 ps at global route, estimated parasitics | cts-2 |
-| throughput | at most 530 cycles a page | 517.6 cycles | bench-2 |
+| core clock, setup | 0.943 ns at SS, 0.63 V, 100 C | +29.9 ps (func), +2452 ps (shift) | route-4 |
+| AXI clock | 1.886 ns, from `clk` | met in the same run | route-4 |
+| hold at SS and FF | met in both modes | func +17.8 ps SS, +5.4 ps FF; shift +11.7 ps SS, **-2.6 ps FF** | route-4 |
+| throughput | at most 530 cycles a page | 517.6 cycles | route-4 (bench) |
 | latency, read to output buffer | at most 14 cycles | 10 cycles | checks-1 |
 | sets per 4- and 2-byte bank | 64 to 128, nearest 50,000 cells | 128 (38,713 cells; 26,869 at 64) | synth-64, synth-128 |
-| cells | about 50,000 (estimate) | 38,713 synthesized, 36,871 placed | synth-128, place-4 |
-| utilization | 52% starting | 52.0% at floorplan | place-4 |
+| cells | about 50,000 (estimate) | 38,713 synthesized, 43,977 routed | synth-128, route-4 |
+| utilization | 52% starting | 52.0% at floorplan, 55.2% routed | place-4, route-4 |
+| outline | fixed at RTL freeze | die 319.68 x 83.16 um, core 315.36 x 78.84 um | place-4 |
+| port-register skew | within 5% of the period | aclk 4 ps; **clk 50.4 ps at SS, limit 47.2** | route-4 |
+| clock slew | at most 60 ps at TT | **62.4 ps** on 7 pins | route-4 |
+| `aclk` against `clk` insertion | balanced | 421 ps against 411 ps mean at SS | route-4 |
 | SLVT share | at most 35% of cells | 0% | place-4 |
 | scan chains | 16, at most 800 flops (780 planned) | 16, longest 450, 6,788 flops | place-4 |
-| static IR drop | 3% per rail | VDD 1.79%, VSS 2.46% (placement estimate at the typical corner) | place-4 |
-| 2-byte bank address slack | at least 60 ps | 336 ps | place-4 |
-| density beside the 2-byte banks | below 70% | 47% to 49% | place-4 |
-| bench, coverage, mutants | sign-off bars | pass: coverage 100% lines and branches, mutants 29 of 30 and 20 of 20 | bench-2 |
-| routing, DRC, LVS, sign-off timing | SIGNOFF PASS | not yet run | |
+| static IR drop | 3% per rail | VDD 1.66%, VSS 2.49% (flow's own analysis, typical corner; sign-off's is open) | route-4 |
+| routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass | route-4 |
+| bench, coverage, mutants | sign-off bars | pass: coverage 100% of lines and branches, mutants 29 of 30 and 20 of 20 | route-4 |
 
-The macros have typical-only timing views, so every figure that involves
-them is an estimate.
+Figures in **bold** miss their target. The macros have typical-only timing
+views, so every figure that involves them is an estimate.
+
+## RTL freeze
+
+The RTL is frozen at commit f977c12, the last change to rtl/ and macros/,
+with the outline above (die 26,585 um2, core 24,863 um2). From here on an
+RTL change needs a reason from a report, a review or a failing test.
 
 ## Layout of the repository
 
@@ -56,7 +68,7 @@ them is an estimate.
 | scripts/ | own checks |
 | signoff/ | sign-off configuration, the specification's limits, pending items |
 | doc/ | specification, interface, integration notes, review, verification |
-| runs/ | run table, run records and pictures |
+| runs/ | run table, run records, pictures and recorded sign-off figures |
 
 ## Building and testing
 
@@ -70,20 +82,30 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's tests and the own checks' failure cases, then
 `signoff run signoff/outrigger.toml --only lock,design,bench,mutants,coverage`,
-the flow through global placement with its checks, `signoff run --early`
-on the placed database, and the floorplan and scan target check.
+the flow through placement with its checks, `signoff run --early` on the
+placed database, and the floorplan and scan target check.
+
+`make signoff` rebuilds everything from a clean checkout: synthesis, scan,
+floorplan, grid, placement, clock tree, global and detailed route, the
+scripted fixes on the routed database, fill, GDS and the hand-off views
+(`make views`: abstract LEF, Liberty at SS, TT and FF, resolved SDC,
+netlist and SPEF). It then runs the own checks (latency, four-state reset,
+SLVT share, scan shift through every chain, floorplan and chain targets,
+clock insertion and skew, static drop) and the full `signoff run`. It
+takes about four hours at 12 threads, most of it in the two detailed
+routes.
 
 Stages build into build/, which should be a link to a folder outside the
-checkout. `make place` rebuilds the placed design from committed files.
-A stage reruns when the content of its inputs changes.
+checkout. A stage reruns when the content of its inputs changes.
 
 ## Open items
 
-- Detailed routing, the GDS and the full sign-off run are not done. The
-  first detailed route stopped on the pins of one table macro (route-1).
-- Port registers on `clk` sit within 17.5 ps of the mean arrival at global
-  route (limit 47 ps, cts-2), but the `aclk` tree is 125 ps later than the
-  `clk` tree instead of balanced to it.
+- Sign-off's `power` and `ir` stop on the specification's power entry for
+  the 64x64 register file, which the design does not use at SETS = 128.
+  This is listed in signoff/pending as a fault of the command, and the
+  flow's own static drop with scripts/ir_limit.py stands in.
+- One hold path in shift mode, the `clk` port-register skew and seven
+  clock pins' slew failed at route-4; route-5 carries the fixes.
 - The valid and pointer flops are not held beside their banks; the
   placer spreads them (place-3).
 - The path from `out_ready` to the egress word count passes nine gates
