@@ -24,17 +24,17 @@ func        +29.9 ps   +17.8 ps   +162.5 ps  +13.1 ps   +233.1 ps  +5.4 ps
 shift       +2452 ps   +11.7 ps   +2605 ps   +3.2 ps    +2683 ps   -2.6 ps
 ==========  =========  =========  =========  =========  =========  =========
 
-=====================  ==========  ==========
-figure                 route-2     route-4
-=====================  ==========  ==========
-sign-off checks failed 6           2 (and 2 open)
-electrical             22 slews,   pass
-                       20 ports
-clock slew at TT       137.4 ps    62.4 ps
-clk port skew at SS    42.7 ps     50.4 ps
-placed cells           42,971      43,977
-utilization            54.8%       55.2%
-=====================  ==========  ==========
+========================  ===============  ===============
+figure                    route-2          route-4
+========================  ===============  ===============
+sign-off checks failed    6                2, and 2 open
+electrical                22 slews and     pass
+                          20 port buffers
+clock slew at TT          137.4 ps         62.4 ps
+clk port skew at SS       42.7 ps          50.4 ps
+placed cells              42,971           43,977
+utilization               54.8%            55.2%
+========================  ===============  ===============
 
 Electrical and structure now pass. The static drop from flow/ir.tcl on
 the routed design, which stands in for sign-off's ``ir``, is VDD 1.66% and

@@ -10,15 +10,14 @@ controller to the north and the DRAM controller to the south.
 
 ![Routed layout](runs/route.png)
 
-The design is **not signed off**. The last full sign-off run (route-4, on
+The design is **not signed off**. The last full sign-off run (route-5, on
 the routed GDS, both modes, SS, TT and FF) ended in SIGNOFF FAIL with two
-checks failing, `slack` (one shift-mode hold path at FF, -2.6 ps) and
-`clocks` (one port register 3.3 ps outside the skew window, and seven
-clock pins up to 2.4 ps over the slew limit at TT). `power` and `ir` are
-open, because the command stops on a macro power that the design has no
-instance of (signoff/pending). The fixes for the two failing checks are a
-scripted stage on the routed database (flow/route_eco.tcl), whose run is
-route-5. Every open item is listed below.
+checks failing: `slack`, where two scan inputs miss hold at FF by up to
+0.9 ps in both modes, and `clocks`, where one port register arrives
+69 ps after the mean against a limit of 47 ps. `power` and `ir` are open,
+because the command stops on a macro power that the design has no
+instance of. Each of these stands in signoff/pending with its figure and
+cause, and every open item is listed below.
 
 ## Targets and results
 
@@ -27,23 +26,24 @@ come from `signoff run` with extracted parasitics.
 
 | target | requirement | result | run |
 |---|---|---|---|
-| core clock, setup | 0.943 ns at SS, 0.63 V, 100 C | +29.9 ps (func), +2452 ps (shift) | route-4 |
-| AXI clock | 1.886 ns, from `clk` | met in the same run | route-4 |
-| hold at SS and FF | met in both modes | func +17.8 ps SS, +5.4 ps FF; shift +11.7 ps SS, **-2.6 ps FF** | route-4 |
-| throughput | at most 530 cycles a page | 517.6 cycles | route-4 (bench) |
+| core clock, setup | 0.943 ns at SS, 0.63 V, 100 C | +29.8 ps (func), +2434 ps (shift) | route-5 |
+| AXI clock | 1.886 ns, from `clk` | met in the same run | route-5 |
+| hold at SS, TT and FF | met in both modes | +14.1 ps SS, +7.7 ps TT, **-0.9 ps FF** (2 endpoints, both modes) | route-5 |
+| throughput | at most 530 cycles a page | 517.6 cycles | route-5 (bench) |
 | latency, read to output buffer | at most 14 cycles | 10 cycles | checks-1 |
 | sets per 4- and 2-byte bank | 64 to 128, nearest 50,000 cells | 128 (38,713 cells; 26,869 at 64) | synth-64, synth-128 |
-| cells | about 50,000 (estimate) | 38,713 synthesized, 43,977 routed | synth-128, route-4 |
-| utilization | 52% starting | 52.0% at floorplan, 55.2% routed | place-4, route-4 |
+| cells | about 50,000 (estimate) | 38,713 synthesized, 43,996 routed | synth-128, route-5 |
+| utilization | 52% starting | 52.0% at floorplan, 55.2% routed | place-4, route-5 |
 | outline | fixed at RTL freeze | die 319.68 x 83.16 um, core 315.36 x 78.84 um | place-4 |
-| port-register skew | within 5% of the period | aclk 4 ps; **clk 50.4 ps at SS, limit 47.2** | route-4 |
-| clock slew | at most 60 ps at TT | **62.4 ps** on 7 pins | route-4 |
-| `aclk` against `clk` insertion | balanced | 421 ps against 411 ps mean at SS | route-4 |
+| port-register skew | within 5% of the period | aclk 4 ps; **clk 69.1 ps at SS, limit 47.2** | route-5 |
+| clock slew | at most 60 ps at TT | 32.0 ps | route-5 |
+| `aclk` against `clk` insertion | balanced | 420 ps against 414 ps mean at SS | route-5 |
 | SLVT share | at most 35% of cells | 0% | place-4 |
 | scan chains | 16, at most 800 flops (780 planned) | 16, longest 450, 6,788 flops | place-4 |
-| static IR drop | 3% per rail | VDD 1.66%, VSS 2.49% (flow's own analysis, typical corner; sign-off's is open) | route-4 |
-| routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass | route-4 |
-| bench, coverage, mutants | sign-off bars | pass: coverage 100% of lines and branches, mutants 29 of 30 and 20 of 20 | route-4 |
+| static IR drop | 3% per rail | VDD 1.66%, VSS 2.49% (flow's own analysis, typical corner; sign-off's is open) | route-5 |
+| routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass | route-5 |
+| electrical | slew, capacitance, port buffers | pass | route-5 |
+| bench, coverage, mutants | sign-off bars | pass: coverage 100% of lines and branches, mutants 29 of 30 and 20 of 20 | route-5 |
 
 Figures in **bold** miss their target. The macros have typical-only timing
 views, so every figure that involves them is an estimate.
@@ -104,8 +104,14 @@ checkout. A stage reruns when the content of its inputs changes.
   the 64x64 register file, which the design does not use at SETS = 128.
   This is listed in signoff/pending as a fault of the command, and the
   flow's own static drop with scripts/ir_limit.py stands in.
-- One hold path in shift mode, the `clk` port-register skew and seven
-  clock pins' slew failed at route-4; route-5 carries the fixes.
+- Hold misses by up to 0.9 ps at FF on two scan inputs behind the even
+  ingress gate (route-5). Hold was repaired before the full reroute in
+  flow/route_eco.tcl, so it must be repaired again on the rerouted wires.
+- `u_ingress.odd_hold[40]` arrives 69 ps after the `clk` mean at SS (limit
+  47 ps). It and four more odd ingress registers sit at the west edge,
+  120 um from their gate's leaf buffer. Larger repeaters made this worse
+  (route-4 50.4 ps, route-5 69.1 ps), so that rule in flow/route_eco.tcl
+  must give way to a shorter branch.
 - The valid and pointer flops are not held beside their banks; the
   placer spreads them (place-3).
 - The path from `out_ready` to the egress word count passes nine gates
