@@ -96,6 +96,11 @@ scripts/ir_limit.py              static drop per rail from flow/ir.tcl, at
                                  see signoff/pending)
 ===============================  ==========================================
 
+scripts/clock_report.tcl counts a register as a port register when a
+port lies in its D or Q cone. Sign-off counts more of them (295 against
+265 on route-5), so its port-skew item can fail where the script passes,
+and the script does not stand in for it.
+
 Each of them fails on a missing input or an unparsed line, and each was
 seen to fail on a bad input kept in tests/cases/checks/ or
 tests/cases/targets/. tests/test_checks.py and tests/check_targets.sh run

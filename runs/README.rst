@@ -37,6 +37,9 @@ bench-2            ``signoff run --only lock,design,bench,mutants,coverage`` at 
 checks-1           own checks on RTL and on place-4: latency at most 10 cycles, no unknown
                    control output after reset, zeros, ones and a mixed pattern through all
                    16 chains, SLVT 0%
+checks-2           own checks of ``make signoff`` on route-5: all pass (latency 10 cycles,
+                   SLVT 0%, 16 chains flushed, targets met, drop VDD 1.66% and VSS 2.49%,
+                   clk port registers within 22.3 ps by the script's narrower count)
 =================  ============================================================================
 
 Records: synth-sets.rst, place-1.rst, place-3.rst, place-4.rst,

@@ -59,3 +59,15 @@ changes are a hold repair on the rerouted wires with an incremental route
 five odd ingress registers at the west edge instead of larger repeaters.
 
 The flow's own static drop on this layout is VDD 1.66% and VSS 2.49%.
+
+The own checks of ``make signoff`` on this layout: latency at most 10
+cycles, no unknown control output after reset, SLVT 0%, floorplan and
+chain targets met, static drop as above, and zeros, ones and a mixed
+pattern through all 16 chains. scan_sim.py first failed on chain 7,
+because hold repair had put a buffer between ``u_egress.out_valid``'s
+scan multiplexer and its flop, and the script did not follow buffers
+there. It now does, and passes. scripts/clock_report.tcl passes at SS
+(port registers within 22.3 ps of the mean), although sign-off's port
+skew fails. Its port registers are those with a port in their D cone or Q
+cone, 265 of them, while sign-off counts 295 and includes
+``u_ingress.odd_hold[40]``, so the script does not stand in for that item.

@@ -127,9 +127,20 @@ class Netlist:
         if cell.startswith("SDFH") and pin == "SI":
             return name
         if cell.startswith("AO22") and pin == "A2":
-            for flop, flop_pin in self.loads.get(self.pins[name].get("Y"), []):
-                if self.cells[flop].startswith("DFFASRHQN") and flop_pin == "D":
-                    return flop
+            # Hold repair may put buffers between the multiplexer and its flop.
+            net = self.pins[name].get("Y")
+            seen = set()
+            while net is not None and net not in seen:
+                seen.add(net)
+                loads = self.loads.get(net, [])
+                for flop, flop_pin in loads:
+                    if self.cells[flop].startswith("DFFASRHQN") and flop_pin == "D":
+                        return flop
+                net = None
+                if len(loads) == 1:
+                    buffer, buffer_pin = loads[0]
+                    if buffer_pin == "A" and self.cells[buffer].startswith(("BUF", "HB")):
+                        net = self.pins[buffer].get("Y")
         return None
 
     def follow(self, net, port):
