@@ -57,6 +57,10 @@ mean. Both misses stand in signoff/pending with their causes. The next
 changes are a hold repair on the rerouted wires with an incremental route
 (extraction in a session of its own), and a shorter clock branch for the
 five odd ingress registers at the west edge instead of larger repeaters.
+A timing-only trial on this database, which moved the input of that
+branch's repeater chain one level up the odd gate's tree, made the five
+registers 42 ps earlier at SS (about 27 ps from the mean by sign-off's
+figures) and left setup unchanged. It was not routed.
 
 The flow's own static drop on this layout is VDD 1.66% and VSS 2.49%.
 
