@@ -136,9 +136,16 @@ are these:
    other net is dont_touch, so repair_design and hold repair (scan_en
    free, as in the base flow) buffer only the changed nets.
 8. The wires of every base net whose pins changed are removed, the
-   incremental global route closes, and the detailed router routes the
-   open nets. Where it stops with DRT-1231 on a pin of an untouched net
-   beside a new cell, that net's wires are removed too and it runs again.
+   incremental global route closes, and the database is kept as
+   7_seed_groute.odb.
+9. eco/held_route.py routes the open nets (the new nets and the base nets
+   whose pins changed) with every other net held. The database is written
+   as DEF, each net that keeps its wires becomes a special net with the
+   same shapes as special wires, and a scratch session routes the open
+   nets alone. Their wires are then copied into the ECO database, so no
+   other net's wires change. Where markers remain after five passes, the
+   held nets that they name are released and routed again with the open
+   nets (at most three attempts, the last with 24 passes).
 
 flow/finish.tcl then fills, writes the database, DEF, netlist and SPEF as
 for the base, and the GDS is streamed the same way.
