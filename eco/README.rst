@@ -135,17 +135,26 @@ are these:
    wires and the new and changed nets take a placement estimate. Every
    other net is dont_touch, so repair_design and hold repair (scan_en
    free, as in the base flow) buffer only the changed nets.
-8. The wires of every base net whose pins changed are removed, the
-   incremental global route closes, and the database is kept as
-   7_seed_groute.odb.
-9. eco/held_route.py routes the open nets (the new nets and the base nets
-   whose pins changed) with every other net held. The database is written
-   as DEF, each net that keeps its wires becomes a special net with the
-   same shapes as special wires, and a scratch session routes the open
-   nets alone. Their wires are then copied into the ECO database, so no
-   other net's wires change. Where markers remain after five passes, the
-   held nets that they name are released and routed again with the open
-   nets (at most three attempts, the last with 24 passes).
+8. The wires of every base net whose pins changed are removed and the
+   incremental global route closes.
+9. The detailed router routes the open nets in the same session. Where
+   it stops with DRT-1231 on a pin of an untouched net beside a new cell,
+   that net's wires are removed too and it runs again. This is the route
+   of eco-4, and the stage's default.
+
+With ``ECO_ROUTE=held`` the open nets are routed instead by
+eco/held_route.py with every other net held. The database is written as
+DEF, each net that keeps its wires becomes a special net with the same
+shapes as special wires, and a scratch session routes the open nets
+alone; their wires are then copied into the ECO database. Where markers
+remain after five passes, the held nets that they name are released and
+routed again (at most three attempts, the last with 24 passes). On
+route-9's database (eco-5) it routed 496 open nets, with 0 markers in the
+scratch session, but sign-off's lvs found 64 shorts between the copied
+wires and held wires: the router there did not keep clear of the wires of
+special nets whose use is SIGNAL or CLOCK. The method stays off until
+that is mended (the held wires as routing blockages, or the held nets
+given a supply use in the scratch DEF, are the next candidates).
 
 flow/finish.tcl then fills, writes the database, DEF, netlist and SPEF as
 for the base, and the GDS is streamed the same way.

@@ -374,6 +374,89 @@ def report_new_paths(design, reports, stage, expected):
           f"hold {float(hold):.1f} ps")
 
 
+def route_held(design, block, target, reports):
+    # Detailed route of the open nets, every other net held
+    # The incrementally routed database is kept as a stage of its own. The
+    # open nets are routed in a scratch session in which every other wired
+    # net is a special net with the same shapes (held_route.py), since the
+    # router otherwise reroutes neighbours and clock trunks as it likes
+    # (eco-4: 328 base nets it had not been asked to route). Nets named in
+    # a marker that remains after five passes are released and routed
+    # again with the open nets, at most twice; the last attempt has 24.
+    design.writeDb(target.replace("7_seed.odb", "7_seed_groute.odb"))
+    widths = {layer.getName(): layer.getWidth() for layer in block.getDb().getTech().getLayers()
+              if layer.getType() == "ROUTING"}
+    open_nets = {net.getName() for net in block.getNets()
+                 if not net.isSpecial() and net.getWire() is None
+                 and len(net.getITerms()) + len(net.getBTerms()) >= 2}
+    power = {net.getName() for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")}
+    work = os.path.join(reports, "held_route")
+    os.makedirs(work, exist_ok=True)
+    drc = f"{work}/drc.rpt"
+    for attempt in range(1, 4):
+        tcl(design, f"write_def {work}/eco.def")
+        held, kept = held_route.hold(f"{work}/eco.def", f"{work}/held.def", open_nets, widths)
+        print(f"seed_eco: route attempt {attempt}: {len(open_nets)} open nets, {held} nets held")
+        with open(f"{work}/route{attempt}.log", "w") as log:
+            status = subprocess.run(["openroad", "-threads", str(thread_count()), "-python", "-exit",
+                                     "-no_splash", os.path.join(os.path.dirname(__file__), "held_route.py")],
+                                    env=dict(os.environ, HELD_WORK=work,
+                                             HELD_PASSES=str(5 if attempt < 3 else 24)), stdout=log, stderr=subprocess.STDOUT)
+        if status.returncode != 0:
+            fail(f"held route stopped ({status.returncode}), see {work}/route{attempt}.log")
+        marked = set()
+        if os.path.exists(drc):
+            with open(drc) as text:
+                marked = set(re.findall(r"net:(\S+)", text.read()))
+        if not marked:
+            break
+        released = sorted(name for name in marked - open_nets - power
+                          if block.findNet(name) is not None and block.findNet(name).getWire() is not None)
+        print(f"seed_eco: markers name {len(marked)} nets, {len(released)} held nets released")
+        if attempt == 3 or not released:
+            fail(f"router violations remain on {sorted(marked)[:10]}")
+        for name in released:
+            odb.dbWire_destroy(block.findNet(name).getWire())
+            open_nets.add(name)
+    copied = held_route.splice(block, f"{work}/routed.def", open_nets)
+    unrouted = [name for name in open_nets if block.findNet(name).getWire() is None]
+    if unrouted:
+        fail(f"{len(unrouted)} open nets have no wires after routing, {sorted(unrouted)[:5]}")
+    print(f"seed_eco: wires of {copied} nets copied from the held route")
+
+    return f"{work}/drc.rpt"
+
+
+def route_incremental(design, block, reports):
+    # Detailed route of the open nets
+    # The router can stop with DRT-1231 on a pin beside a new cell whose net
+    # was not touched. That net's wires are then removed too and the router
+    # runs again. A pin on a net that is already open stops the stage.
+    drc = f"{reports}/seed_eco_drc.rpt"
+    for attempt in range(1, 4):
+        log = f"{reports}/seed_eco_attempt{attempt}.log"
+        if os.path.exists(drc):
+            os.remove(drc)
+        status = design.evalTclString(
+            f"catch {{tee -file {log} {{detailed_route -output_drc {drc} -verbose 1}}}} ::flow_result")
+        if status == "0":
+            break
+        with open(log) as text:
+            pins = re.findall(r"Pin (\S+) does not have access point", text.read())
+        routed = []
+        for pin in pins:
+            name, _, term = pin.rpartition("/")
+            net = block.findInst(name).findITerm(term).getNet()
+            if net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+                routed.append(net.getName())
+                print(f"seed_eco: wires of {net.getName()} removed for {pin}")
+        if attempt == 3 or not routed:
+            fail(f"detailed route stopped: {design.evalTclString('set ::flow_result')}")
+
+    return drc
+
+
 def main():
     source = os.environ["STAGE_IN"]
     target = os.environ["STAGE_OUT"]
@@ -617,54 +700,15 @@ def main():
     print(f"seed_eco: {len(added)} cells added ({repairs} by repair), wires of {rerouted} nets removed")
     tcl(design, f"global_route -end_incremental -congestion_report_file {reports}/seed_eco_congestion.rpt")
 
-    # Detailed route of the open nets, every other net held
-    # The incrementally routed database is kept as a stage of its own. The
-    # open nets are routed in a scratch session in which every other wired
-    # net is a special net with the same shapes (held_route.py), since the
-    # router otherwise reroutes neighbours and clock trunks as it likes
-    # (eco-4: 328 base nets it had not been asked to route). Nets named in
-    # a marker that remains after five passes are released and routed
-    # again with the open nets, at most twice; the last attempt has 24.
-    design.writeDb(target.replace("7_seed.odb", "7_seed_groute.odb"))
-    widths = {layer.getName(): layer.getWidth() for layer in block.getDb().getTech().getLayers()
-              if layer.getType() == "ROUTING"}
-    open_nets = {net.getName() for net in block.getNets()
-                 if not net.isSpecial() and net.getWire() is None
-                 and len(net.getITerms()) + len(net.getBTerms()) >= 2}
-    power = {net.getName() for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")}
-    work = os.path.join(reports, "held_route")
-    os.makedirs(work, exist_ok=True)
-    drc = f"{work}/drc.rpt"
-    for attempt in range(1, 4):
-        tcl(design, f"write_def {work}/eco.def")
-        held, kept = held_route.hold(f"{work}/eco.def", f"{work}/held.def", open_nets, widths)
-        print(f"seed_eco: route attempt {attempt}: {len(open_nets)} open nets, {held} nets held")
-        with open(f"{work}/route{attempt}.log", "w") as log:
-            status = subprocess.run(["openroad", "-threads", str(thread_count()), "-python", "-exit",
-                                     "-no_splash", os.path.join(os.path.dirname(__file__), "held_route.py")],
-                                    env=dict(os.environ, HELD_WORK=work,
-                                             HELD_PASSES=str(5 if attempt < 3 else 24)), stdout=log, stderr=subprocess.STDOUT)
-        if status.returncode != 0:
-            fail(f"held route stopped ({status.returncode}), see {work}/route{attempt}.log")
-        marked = set()
-        if os.path.exists(drc):
-            with open(drc) as text:
-                marked = set(re.findall(r"net:(\S+)", text.read()))
-        if not marked:
-            break
-        released = sorted(name for name in marked - open_nets - power
-                          if block.findNet(name) is not None and block.findNet(name).getWire() is not None)
-        print(f"seed_eco: markers name {len(marked)} nets, {len(released)} held nets released")
-        if attempt == 3 or not released:
-            fail(f"router violations remain on {sorted(marked)[:10]}")
-        for name in released:
-            odb.dbWire_destroy(block.findNet(name).getWire())
-            open_nets.add(name)
-    copied = held_route.splice(block, f"{work}/routed.def", open_nets)
-    unrouted = [name for name in open_nets if block.findNet(name).getWire() is None]
-    if unrouted:
-        fail(f"{len(unrouted)} open nets have no wires after routing, {sorted(unrouted)[:5]}")
-    print(f"seed_eco: wires of {copied} nets copied from the held route")
+    # The held route (eco-5) routed its nets clean in the scratch session,
+    # but the router there does not keep clear of special nets of signal
+    # use, and sign-off found 64 shorts against held wires. Until that is
+    # mended the stage routes in its own session, as in eco-4; ECO_ROUTE =
+    # held selects the held route.
+    if os.environ.get("ECO_ROUTE", "incremental") == "held":
+        drc = route_held(design, block, target, reports)
+    else:
+        drc = route_incremental(design, block, reports)
 
     design.writeDb(target)
     markers = 0
