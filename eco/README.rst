@@ -35,8 +35,9 @@ data are read from the project's root. The copy's build/ holds two links,
 ``outrigger`` and ``outrigger_eco``, back to the frozen design's outputs
 and the ECO's, so that the paths in signoff/outrigger_eco.toml name the
 same files from either checkout. The copy sits beside build/outrigger_eco
-and not inside it, to avoid a link loop. Note that ``lock`` has nothing to
-compare from the copy's folder and reports N/A.
+and not inside it, to avoid a link loop. ``lock`` finds the locked limits
+from the copy's folder only where they are linked into build/; otherwise
+it reports N/A, and the base's run compares them.
 
 Netlist changes
 ---------------

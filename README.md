@@ -10,28 +10,35 @@ controller to the north and the DRAM controller to the south.
 
 ![Routed layout](runs/route.png)
 
-The base design signs off at its targets: one `make signoff NUM_CORES=12
-SIGNOFF_FLAGS=--record` from a clean checkout at commit 7a6008c gave
-SIGNOFF PASS for `outrigger`, 28 checks passed, with every own check
-passing, in 1 hour 49 minutes (route-9). It reproduced route-8 to the
-last digit.
+Release 1.0 was built in a clean checkout with an empty build folder
+(runs/release-1.0.rst): the base from `make signoff` at commit 701de57,
+and the ECO by `make signoff-eco` at commit 0f25611 in the same checkout,
+after the first make run's ECO route had been found to short wires. The
+base design is signed off at its targets: `signoff run
+signoff/outrigger.toml --release` gave SIGNOFF PASS, 29 checks passed, on
+that build, whose layout is identical to route-9's. Every own check
+passed.
 
 The late change (a per-page seed for the 2-byte table hashes) was taken
-as an ECO on that database (eco-4). It meets every target of the
-specification, and every own check passes on it, but its sign-off is
-SIGNOFF OPEN, not signed off: 27 checks passed and the ECO's own goal on
-rerouted nets is missed (790 against at most 500), which signoff/pending
-and the open items below explain. Release 1.0, from one `make signoff` over
-both levels on a clean checkout, has not been made yet.
+as an ECO on that database. It meets every target of the specification,
+and every own check passes on it, but it is not signed off: `signoff run
+signoff/outrigger_eco.toml --release` gave SIGNOFF FAIL, 29 checks
+passed, failed: goals, where a plain run lists the same miss as open
+(eco-4). The ECO's own goal on rerouted nets is missed (790 against at
+most 500). Two different attempts have not closed it (eco-4, and eco-5,
+whose held route shorted wires); a third is not yet made. The miss stays
+in signoff/pending, and release 1.0 of the ECO stands on eco-4's route,
+marked as not signed off.
 
 ## Targets and results
 
-Each figure comes from the run named in its column (runs/README.rst):
-route-9 for the base design and eco-4 for the block after the ECO.
+Each figure comes from release-1.0 (runs/release-1.0.rst), whose
+layouts are identical to route-9's for the base and eco-4's after the ECO,
+with the same figures to the last digit.
 Sign-off figures come from `signoff run` with extracted parasitics, on
 the routed GDS, in both modes at SS, TT and FF.
 
-| target | requirement | base, route-9 | after the ECO, eco-4 |
+| target | requirement | base, release-1.0 | after the ECO, release-1.0 |
 |---|---|---|---|
 | core clock, setup | 0.943 ns at SS, 0.63 V, 100 C | +32.6 ps (func), +2437 ps (shift) | +28.7 ps (func), +2437 ps (shift) |
 | AXI clock | 1.886 ns, from `clk` | met in the same run | met in the same run |
@@ -53,7 +60,7 @@ the routed GDS, in both modes at SS, TT and FF.
 | electrical | slew, capacitance, port buffers | pass | pass |
 | bench, coverage, mutants | sign-off bars | pass: coverage 100% of lines and branches, mutants 29 of 30 and 20 of 20; the survivor is caught by the state edge check | pass: coverage 100% (606 lines, 266 branches), mutants 29 of 30 and 20 of 20 |
 | ECO goals | set before the first ECO run |  | cells added 300 (at most 305), removed 0, moved 0; nets rerouted 790 (at most 500), open |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF OPEN, 27 checks passed, open: goals |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release run | not signed off: release run SIGNOFF FAIL, 29 checks passed, failed: goals (open in a plain run, eco-4) |
 
 The macros have typical-only timing views, so every figure that involves
 them is an estimate. Sign-off counts each macro at its Liberty power plus
@@ -129,18 +136,21 @@ checkout. A stage reruns when the content of its inputs changes.
 ## Open items
 
 - The ECO is not signed off. Its own goal on rerouted nets was set
-  before the first ECO run at 500 for base nets alone, and the figure
-  also counts the 300 new nets: eco-4 gave 790 (491 base nets, of which
-  163 had their pins changed and 328 were moved by the router). The goal
-  stays as it was set, and the miss is listed in signoff/pending. A
-  second attempt would route the new and changed nets with every other
-  net held as fixed wiring, so that the router cannot move neighbours.
-  That alone would give 463 (300 new and 163 changed nets), within the
-  goal. It has not been tried.
-- Release 1.0 needs one `make signoff` over both levels from a clean
-  checkout, and `signoff run --release` of both configurations. The base
-  level has had its clean run (route-9); the ECO stages in that make run
-  have not yet been run from a clean checkout.
+  before the first ECO run at 500, for base nets alone, and the figure
+  also counts the 300 new nets. With the router free to move neighbours
+  (eco-4, and the release) it is 790: 491 base nets, of which
+  163 had their pins changed and 328 were moved by the router. The goal
+  stays as it was set, and the miss is listed in signoff/pending.
+  The second attempt (eco-5) routed the 496 open nets with every other
+  net held as special wiring in a scratch session; the router there did
+  not keep clear of special nets of signal use, and sign-off's lvs found
+  64 shorts (runs/eco-5.rst). A third attempt would give the held shapes
+  as routing blockages and release beforehand every held net whose wires
+  cross a new cell. It has not been made.
+- The release's `make signoff` could not run sign-off inside itself with
+  both `--record` and `--release` (signoff refuses the pair), and its ECO
+  stage was restarted at commit 0f25611 in the same checkout after eco-5
+  had found the held route's shorts. runs/release-1.0.rst gives each step.
 - `out_ready` still feeds the counter events for accepted descriptors and
   pages, and that path to the counters' clock gates is the block's worst
   setup path: 32.6 ps at SS (3.5% of the period) in the base and 28.7 ps
@@ -156,8 +166,10 @@ checkout. A stage reruns when the content of its inputs changes.
 - The valid and pointer flops are not held beside their banks. Their loop
   keeps at least 18.5% of the period after the ECO (18.7% in the base,
   doc/plan.rst), so nothing pulls them in.
-- In the patched copy `lock` is N/A, since that folder has no locked
-  limits beside it. The ECO's configuration includes the same limits file
-  as the base, whose run compares it.
+- `lock` compares the locked limits beside the checkout's folder. The
+  patched copy lies under build/, so it finds them only where they are
+  linked there; in the release run they were, and `lock` passed for both
+  configurations. Elsewhere it reports N/A for the copy, and the base's
+  run, which includes the same limits file, compares them.
 - The design has one flat level, so no flat-timing script across levels
   is needed.
