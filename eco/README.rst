@@ -131,31 +131,33 @@ are these:
    reports/scan_chains.txt of the ECO.
 6. The new cells are legalized with every base cell locked and one free
    site on each side of them, so that no base cell moves and the router
-   can still reach the pins beside them.
+   can still reach the pins beside them. A new scan flop has M2 shapes
+   across most of its width, so a base wire on M2 over it would have to
+   be rerouted. Each such flop moves to the nearest free site, at most
+   30 um and 16 rows away, that no M2 wire of a net that keeps its wires
+   comes within spacing of, and is locked there.
 7. Timing of the changed nets: unchanged nets keep the base's extracted
    wires and the new and changed nets take a placement estimate. Every
    other net is dont_touch, so repair_design and hold repair (scan_en
    free, as in the base flow) buffer only the changed nets.
 8. The wires of every base net whose pins changed are removed and the
    incremental global route closes.
-9. The detailed router routes the open nets in the same session. Where
-   it stops with DRT-1231 on a pin of an untouched net beside a new cell,
-   that net's wires are removed too and it runs again. This is the route
-   of eco-4, and the stage's default.
+9. The open nets are routed with every other net held
+   (eco/held_route.py). The database is written as DEF, each net that
+   keeps its wires becomes a special net of supply use with the same
+   shapes, and a scratch session routes the open nets alone. Their wires
+   are then copied into the ECO database. Where markers remain after five
+   passes, the held nets that they name are released and all open nets
+   are routed again, in at most two more attempts of 24 passes.
 
-With ``ECO_ROUTE=held`` the open nets are routed instead by
-eco/held_route.py with every other net held. The database is written as
-DEF, each net that keeps its wires becomes a special net with the same
-shapes as special wires, and a scratch session routes the open nets
-alone; their wires are then copied into the ECO database. Where markers
-remain after five passes, the held nets that they name are released and
-routed again (at most three attempts, the last with 24 passes). On
-route-9's database (eco-5) it routed 496 open nets, with 0 markers in the
-scratch session, but sign-off's lvs found 64 shorts between the copied
-wires and held wires: the router there did not keep clear of the wires of
-special nets whose use is SIGNAL or CLOCK. The method stays off until
-that is mended (the held wires as routing blockages, or the held nets
-given a supply use in the scratch DEF, are the next candidates).
+The router blocks the shapes of supply nets only. The shapes of a
+special net of signal use only cost more, and in eco-5, which held the
+nets that way, the router ran wires through them and sign-off found 64
+shorts. With ``ECO_ROUTE=incremental`` the open nets are routed instead
+in the stage's own session, as in eco-4. Where the router stops there
+with DRT-1231 on a pin of an untouched net beside a new cell, that net's
+wires are removed too and it runs again. That route also moved 328 base
+nets that the ECO had not changed.
 
 flow/finish.tcl then fills, writes the database, DEF, netlist and SPEF as
 for the base, and the GDS is streamed the same way.

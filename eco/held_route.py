@@ -172,6 +172,10 @@ def to_special(entry, widths, rules):
     rule = re.search(r"\+ NONDEFAULTRULE (\S+)", header)
     rule_widths = rules[rule.group(1)] if rule else {}
     header = re.sub(r"\s*\+ NONDEFAULTRULE \S+", "", header).rstrip()
+    # The router blocks the shapes of supply nets only. Those of a special
+    # net of signal use merely cost more, and in eco-5 it routed through
+    # them.
+    header = re.sub(r"\s*\+ USE \S+", "", header).rstrip() + " + USE POWER"
     wiring = []
     for statement in statements:
         layer, taper, points, via, rect = parse_statement(statement)

@@ -22,6 +22,7 @@ CHAIN_LIMIT = 800
 BANK_SEED = re.compile(r"(u_matcher\.(?:u_t2_(\d)\.)?(?:g_seed\.)?)page_seed\[(\d+)\](\$\S*)?$")
 EGRESS_SEED = re.compile(r"u_egress\.(?:g_seed\[(\d)\]\.)?page_seed\[(\d+)\](\$\S*)?$")
 NETLIST_CELL = re.compile(r"^\s*\w+\s+\\(\S+)\s+\(", re.M)
+MARKER_BOX = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (M|V)(\d+)")
 CHAIN_HEADER = re.compile(r"^chain (\d+) clock (\w+) flops (\d+) scan_in\[\d+\] scan_out\[\d+\]$")
 
 
@@ -324,6 +325,148 @@ def legalize(design, block, placed):
         fail(f"{len(moved)} cells of the base design moved, {moved[:5]}")
 
 
+def wire_boxes(block, layer, skipped):
+    # Shapes on one layer of every net that keeps its wires, by tile
+    boxes = {}
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is None or net.isSpecial() or net.getName() in skipped:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        while paths.getNextPath(path):
+            item = odb.dbWirePathShape()
+            while paths.getNextShape(item):
+                shape = item.shape
+                found = []
+                if shape.isVia():
+                    via = shape.getTechVia() or shape.getVia()
+                    x, y = item.point.getX(), item.point.getY()
+                    found = [(box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y)
+                             for box in via.getBoxes() if box.getTechLayer().getName() == layer]
+                elif shape.getTechLayer().getName() == layer:
+                    found = [(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())]
+                for box in found:
+                    for key in tiles(box):
+                        boxes.setdefault(key, []).append(box + (net.getName(),))
+    return boxes
+
+
+TILE = 2000
+
+
+def tiles(box, margin=0):
+    return [(tx, ty) for tx in range((box[0] - margin) // TILE, (box[2] + margin) // TILE + 1)
+            for ty in range((box[1] - margin) // TILE, (box[3] + margin) // TILE + 1)]
+
+
+def cell_boxes(master, layer, x, y, orient):
+    # A master's pin and obstruction shapes on one layer, placed
+    width, height = master.getWidth(), master.getHeight()
+    shapes = [box for box in master.getObstructions() if box.getTechLayer() is not None]
+    for term in master.getMTerms():
+        for pin in term.getMPins():
+            shapes.extend(pin.getGeometry())
+    placed = []
+    for box in shapes:
+        if box.getTechLayer() is None or box.getTechLayer().getName() != layer:
+            continue
+        x1, y1, x2, y2 = box.xMin(), box.yMin(), box.xMax(), box.yMax()
+        if orient == "MX":
+            y1, y2 = height - y2, height - y1
+        elif orient == "MY":
+            x1, x2 = width - x2, width - x1
+        elif orient == "R180":
+            x1, x2, y1, y2 = width - x2, width - x1, height - y2, height - y1
+        elif orient != "R0":
+            fail(f"orientation {orient} of a new cell")
+        placed.append((x + x1, y + y1, x + x2, y + y2))
+    return placed
+
+
+def crossing(boxes, shapes, side, end):
+    # Nets whose shapes come closer than the spacing to any of shapes
+    # (side across the track, end along it)
+    nets = set()
+    for x1, y1, x2, y2 in shapes:
+        for key in tiles((x1, y1, x2, y2), max(side, end)):
+            for bx1, by1, bx2, by2, name in boxes.get(key, ()):
+                if bx1 < x2 + end and x1 - end < bx2 and by1 < y2 + side and y1 - side < by2:
+                    nets.add(name)
+    return nets
+
+
+def clear_of_wires(block, placed, kept_open, reach=30000, rows_away=16):
+    # New cells with M2 shapes (the scan flops) go to free sites that no
+    # kept M2 wire crosses. A wire across such a cell would have to be
+    # rerouted, and with the placement of eco-4 and eco-5, 92 base nets
+    # crossed the new flops.
+    boxes = wire_boxes(block, "M2", kept_open)
+    layer = block.getDb().getTech().findLayer("M2")
+    side = layer.getSpacing()
+    end = 2 * layer.getPitch()
+    rows = sorted(block.getRows(), key=lambda row: row.getOrigin()[1])
+    site = rows[0].getSite().getWidth()
+    occupied = {}
+    for inst in block.getInsts():
+        box = inst.getBBox()
+        pad = site if inst.getName() not in placed else 0
+        for index, row in enumerate(rows):
+            bottom = row.getOrigin()[1]
+            if box.yMin() < bottom + row.getSite().getHeight() and bottom < box.yMax():
+                occupied.setdefault(index, []).append([box.xMin() - pad, box.xMax() + pad, inst.getName()])
+    hard = [(b.getBBox().xMin(), b.getBBox().yMin(), b.getBBox().xMax(), b.getBBox().yMax())
+            for b in block.getBlockages() if not b.isSoft()]
+    moved = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if inst.getName() in placed or not cell_boxes(master, "M2", 0, 0, "R0"):
+            continue
+        x, y = location(inst)
+        if not crossing(boxes, cell_boxes(master, "M2", x, y, inst.getOrient()), side, end):
+            continue
+        width = master.getWidth()
+        candidates = []
+        for index, row in enumerate(rows):
+            row_x, row_y = row.getOrigin()
+            if abs(row_y - y) > rows_away * row.getSite().getHeight():
+                continue
+            first = row_x + ((x - reach - row_x) // site) * site
+            for cx in range(max(row_x, first), min(x + reach, row_x + row.getSiteCount() * site - width) + 1, site):
+                candidates.append((abs(cx - x) + abs(row_y - y), cx, index))
+        candidates.sort()
+        for _, cx, index in candidates:
+            row = rows[index]
+            row_y = row.getOrigin()[1]
+            span = (cx - site, cx + width + site)
+            if any(left < span[1] and span[0] < right
+                   for left, right, name in occupied.get(index, ()) if name != inst.getName()):
+                continue
+            if any(hx1 < cx + width and cx < hx2 and hy1 < row_y + master.getHeight() and row_y < hy2
+                   for hx1, hy1, hx2, hy2 in hard):
+                continue
+            if crossing(boxes, cell_boxes(master, "M2", cx, row_y, row.getOrient()), side, end):
+                continue
+            for entries in occupied.values():
+                entries[:] = [entry for entry in entries if entry[2] != inst.getName()]
+            occupied.setdefault(index, []).append([cx - site, cx + width + site, inst.getName()])
+            moved.append((inst.getName(), abs(cx - x) + abs(row_y - y)))
+            inst.setOrient(row.getOrient())
+            inst.setLocation(cx, row_y)
+            break
+        else:
+            print(f"seed_eco: no free site clear of M2 wires near {inst.getName()}")
+        inst.setPlacementStatus("LOCKED")
+    for inst in block.getInsts():
+        if inst.getName() not in placed and cell_boxes(inst.getMaster(), "M2", 0, 0, "R0"):
+            inst.setPlacementStatus("LOCKED")
+    if moved:
+        print(f"seed_eco: {len(moved)} new cells moved clear of M2 wires, "
+              f"at most {max(distance for _, distance in moved) / 1000:.2f} um")
+    return boxes
+
+
 def filter_spef(source, target, names):
     # The base design's SPEF without the nets in names
     skipped = {plain(name) for name in names}
@@ -380,9 +523,10 @@ def route_held(design, block, target, reports):
     # open nets are routed in a scratch session in which every other wired
     # net is a special net with the same shapes (held_route.py), since the
     # router otherwise reroutes neighbours and clock trunks as it likes
-    # (eco-4: 328 base nets it had not been asked to route). Nets named in
-    # a marker that remains after five passes are released and routed
-    # again with the open nets, at most twice; the last attempt has 24.
+    # (eco-4: 328 base nets it had not been asked to route). Held nets
+    # named in a marker that remains after five passes are released and
+    # routed again with the open nets, in at most three more attempts of
+    # 24 passes.
     design.writeDb(target.replace("7_seed.odb", "7_seed_groute.odb"))
     widths = {layer.getName(): layer.getWidth() for layer in block.getDb().getTech().getLayers()
               if layer.getType() == "ROUTING"}
@@ -393,7 +537,7 @@ def route_held(design, block, target, reports):
     work = os.path.join(reports, "held_route")
     os.makedirs(work, exist_ok=True)
     drc = f"{work}/drc.rpt"
-    for attempt in range(1, 4):
+    for attempt in range(1, 5):
         tcl(design, f"write_def {work}/eco.def")
         held, kept = held_route.hold(f"{work}/eco.def", f"{work}/held.def", open_nets, widths)
         print(f"seed_eco: route attempt {attempt}: {len(open_nets)} open nets, {held} nets held")
@@ -401,21 +545,46 @@ def route_held(design, block, target, reports):
             status = subprocess.run(["openroad", "-threads", str(thread_count()), "-python", "-exit",
                                      "-no_splash", os.path.join(os.path.dirname(__file__), "held_route.py")],
                                     env=dict(os.environ, HELD_WORK=work,
-                                             HELD_PASSES=str(5 if attempt < 3 else 24)), stdout=log, stderr=subprocess.STDOUT)
+                                             HELD_PASSES=str(5 if attempt == 1 else 24)), stdout=log, stderr=subprocess.STDOUT)
         if status.returncode != 0:
             fail(f"held route stopped ({status.returncode}), see {work}/route{attempt}.log")
-        marked = set()
-        if os.path.exists(drc):
-            with open(drc) as text:
-                marked = set(re.findall(r"net:(\S+)", text.read()))
-        if not marked:
+        if not os.path.exists(drc):
             break
-        released = sorted(name for name in marked - open_nets - power
-                          if block.findNet(name) is not None and block.findNet(name).getWire() is not None)
-        print(f"seed_eco: markers name {len(marked)} nets, {len(released)} held nets released")
-        if attempt == 3 or not released:
+        with open(drc) as text:
+            report = text.read()
+        with open(f"{work}/drc{attempt}.rpt", "w") as copy:
+            copy.write(report)
+        markers = [(set(re.findall(r"net:(\S+)", entry)), MARKER_BOX.search(entry))
+                   for entry in report.split("violation type:")[1:]]
+        if not markers:
+            break
+        marked = set().union(*(nets for nets, _ in markers))
+        released = {name for name in marked - open_nets - power
+                    if block.findNet(name) is not None and block.findNet(name).getWire() is not None}
+
+        # A marker between open nets alone that outlasts 24 passes is boxed
+        # in by held wires, so the held nets that come within 0.25 um of it
+        # on its layer and the layers beside it are released too.
+        stuck = [box for nets, box in markers if nets and nets <= open_nets] if attempt > 1 else []
+        layers = {}
+        for box in stuck:
+            if box is None:
+                fail(f"a marker without a box in {drc}")
+            scale = block.getDbUnitsPerMicron()
+            area = tuple(int(round(float(value) * scale)) for value in box.groups()[:4])
+            level = int(box.group(6))
+            levels = [level - 1, level, level + 1] if box.group(5) == "M" else [level, level + 1]
+            for number in levels:
+                if block.getDb().getTech().findLayer(f"M{number}") is None:
+                    continue
+                if number not in layers:
+                    layers[number] = wire_boxes(block, f"M{number}", open_nets)
+                released |= crossing(layers[number], [area], 250, 250)
+        print(f"seed_eco: markers name {len(marked)} nets, {len(stuck)} between open nets alone, "
+              f"{len(released)} held nets released")
+        if attempt == 4 or (attempt > 1 and not released):
             fail(f"router violations remain on {sorted(marked)[:10]}")
-        for name in released:
+        for name in sorted(released):
             odb.dbWire_destroy(block.findNet(name).getWire())
             open_nets.add(name)
     copied = held_route.splice(block, f"{work}/routed.def", open_nets)
@@ -641,6 +810,9 @@ def main():
 
     # Legalize the new cells alone
     legalize(design, block, placed)
+    held = os.environ.get("ECO_ROUTE", "held") == "held"
+    if held:
+        clear_of_wires(block, placed, edit.touched | edit.new_nets)
 
     # Timing of the changed nets
     # Nets that kept their pins take the base design's extracted wires, and
@@ -680,6 +852,9 @@ def main():
     report_new_paths(design, reports, "seed_eco_after", len(edit.added))
 
     legalize(design, block, placed)
+    for inst in block.getInsts():
+        if inst.getName() not in placed and inst.getPlacementStatus() == "LOCKED":
+            inst.setPlacementStatus("PLACED")
     tcl(design, "global_connect")
     added = [inst for inst in block.getInsts() if inst.getName() not in placed]
     repairs = len(added) - len(edit.added)
@@ -700,12 +875,9 @@ def main():
     print(f"seed_eco: {len(added)} cells added ({repairs} by repair), wires of {rerouted} nets removed")
     tcl(design, f"global_route -end_incremental -congestion_report_file {reports}/seed_eco_congestion.rpt")
 
-    # The held route (eco-5) routed its nets clean in the scratch session,
-    # but the router there does not keep clear of special nets of signal
-    # use, and sign-off found 64 shorts against held wires. Until that is
-    # mended the stage routes in its own session, as in eco-4; ECO_ROUTE =
-    # held selects the held route.
-    if os.environ.get("ECO_ROUTE", "incremental") == "held":
+    # ECO_ROUTE = incremental routes in the stage's own session, as in
+    # eco-4, where the router also moved 328 base nets.
+    if held:
         drc = route_held(design, block, target, reports)
     else:
         drc = route_incremental(design, block, reports)
