@@ -125,17 +125,17 @@ are these:
    ``out_data`` and ``skid_data`` bits 63:56 that ORs in the selected seed
    while ``take_desc`` is high. Those bits are 0 on a descriptor beat in
    the base design, so the OR gives the patched RTL's value.
-5. Every new flop is an ``SDFHx1`` on the clock leaf and scan enable of
-   the nearest ungated ``clk`` flop, and is stitched in front of the
-   nearest flop of a ``clk`` chain. The new chain order is written to
-   reports/scan_chains.txt of the ECO.
-6. The new cells are legalized with every base cell locked and one free
+5. The new cells are legalized with every base cell locked and one free
    site on each side of them, so that no base cell moves and the router
    can still reach the pins beside them. A new scan flop has M2 shapes
    across most of its width, so a base wire on M2 over it would have to
    be rerouted. Each such flop moves to the nearest free site, at most
    30 um and 16 rows away, that no M2 wire of a net that keeps its wires
    comes within spacing of, and is locked there.
+6. Every new flop is an ``SDFHx1``. Where it now stands, it joins the
+   clock leaf and scan enable of the nearest ungated ``clk`` flop, and is
+   stitched in front of the nearest flop of a ``clk`` chain. The new
+   chain order is written to reports/scan_chains.txt of the ECO.
 7. Timing of the changed nets: unchanged nets keep the base's extracted
    wires and the new and changed nets take a placement estimate. Every
    other net is dont_touch, so repair_design and hold repair (scan_en
@@ -148,7 +148,9 @@ are these:
    shapes, and a scratch session routes the open nets alone. Their wires
    are then copied into the ECO database. Where markers remain after five
    passes, the held nets that they name are released and all open nets
-   are routed again, in at most two more attempts of 24 passes.
+   are routed again, in at most three more attempts of 24 passes. A
+   marker between open nets alone that outlasts 24 passes also releases
+   every held net within 0.25 um of it.
 
 The router blocks the shapes of supply nets only. The shapes of a
 special net of signal use only cost more, and in eco-5, which held the

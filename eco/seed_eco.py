@@ -675,30 +675,10 @@ def main():
     take_desc = edit.source(skid_desc.findITerm("D").getNet())
     print(f"seed_eco: take_desc is net {take_desc.getName()}")
 
-    # Clock leaves and scan enables of ungated clk registers
-    # A new flop joins the leaf of the nearest ungated clk flop, but each
-    # leaf takes one new flop at most and leaves of port registers take
-    # none. In eco-3 all 16 egress seed flops joined one leaf of 13 sinks,
-    # whose arrival at FF then came 37 ps late and broke hold on their
-    # scan inputs.
-    roots = {}
-    fixed = port_leaves(block)
-    donors = [inst for inst in block.getInsts()
-              if inst.getMaster().getName().startswith("SDFH")
-              and clock_port(inst.findITerm("CLK").getNet(), roots) == "clk"
-              and inst.findITerm("CLK").getNet().getName() not in fixed]
-    print(f"seed_eco: {len(fixed)} clock leaves of port registers left alone")
-    used = set()
-
+    # The new flops get their clock, scan enable and chain once they are
+    # placed
     def flop(name, next_state, place):
-        free = [inst for inst in donors if inst.findITerm("CLK").getNet().getName() not in used]
-        donor = nearest(place, free)
-        used.add(donor.findITerm("CLK").getNet().getName())
-        return edit.cell(SCAN_FLOP, name, {
-            "D": next_state,
-            "CLK": donor.findITerm("CLK").getNet(),
-            "SE": donor.findITerm("SE").getNet(),
-        }, place)
+        return edit.cell(SCAN_FLOP, name, {"D": next_state}, place)
 
     # Bank seeds and index
     # Every bank holds its seed beside its index flops, so the seed reaches
@@ -801,18 +781,41 @@ def main():
                       {"A1": take_desc, "A2": selected, "B": before, "Y": after}, location(register))
             print(f"seed_eco: {register.getName()} takes the page seed with take_desc")
 
+    # Legalize the new cells alone
+    legalize(design, block, placed)
+    held = os.environ.get("ECO_ROUTE", "held") == "held"
+    if held:
+        clear_of_wires(block, placed, edit.touched | edit.new_nets)
+
+    # Clock leaves and scan enables of ungated clk registers
+    # A new flop joins the leaf of the nearest ungated clk flop to where it
+    # stands, but each leaf takes one new flop at most and leaves of port
+    # registers take none. In eco-3 all 16 egress seed flops joined one
+    # leaf of 13 sinks, whose arrival at FF then came 37 ps late and broke
+    # hold on their scan inputs. In eco-7 the leaves were chosen before the
+    # flops moved clear of M2 wires, and a leaf stretched 30 um to a moved
+    # flop missed hold at FF by 1.4 ps.
+    roots = {}
+    fixed = port_leaves(block)
+    donors = [inst for inst in block.getInsts()
+              if inst.getMaster().getName().startswith("SDFH") and inst.getName() in placed
+              and clock_port(inst.findITerm("CLK").getNet(), roots) == "clk"
+              and inst.findITerm("CLK").getNet().getName() not in fixed]
+    print(f"seed_eco: {len(fixed)} clock leaves of port registers left alone")
+    used = set()
+    for seed in new_flops:
+        free = [inst for inst in donors if inst.findITerm("CLK").getNet().getName() not in used]
+        donor = nearest(location(seed), free)
+        used.add(donor.findITerm("CLK").getNet().getName())
+        edit.connect(seed.findITerm("CLK"), donor.findITerm("CLK").getNet())
+        edit.connect(seed.findITerm("SE"), donor.findITerm("SE").getNet())
+
     # Scan chains
     chains = read_chains(os.environ["CHAINS_IN"])
     for seed in new_flops:
         index = stitch(edit, chains, seed)
         print(f"seed_eco: {seed.getName()} stitched into chain {index}")
     write_chains(os.environ["CHAINS_OUT"], chains)
-
-    # Legalize the new cells alone
-    legalize(design, block, placed)
-    held = os.environ.get("ECO_ROUTE", "held") == "held"
-    if held:
-        clear_of_wires(block, placed, edit.touched | edit.new_nets)
 
     # Timing of the changed nets
     # Nets that kept their pins take the base design's extracted wires, and
