@@ -675,10 +675,36 @@ def main():
     take_desc = edit.source(skid_desc.findITerm("D").getNet())
     print(f"seed_eco: take_desc is net {take_desc.getName()}")
 
-    # The new flops get their clock, scan enable and chain once they are
-    # placed
+    # Clock leaves and scan enables of ungated clk registers
+    # A new flop joins the leaf of the nearest ungated clk flop, but each
+    # leaf takes one new flop at most and leaves of port registers take
+    # none. In eco-3 all 16 egress seed flops joined one leaf of 13 sinks,
+    # whose arrival at FF then came 37 ps late and broke hold on their
+    # scan inputs. With the held route the flops move after legalization
+    # (clear_of_wires), so they join a leaf and a chain only from where they
+    # end up. In eco-7 the leaves were chosen before the move, and a leaf
+    # stretched 30 um to a moved flop missed hold at FF by 1.4 ps.
+    roots = {}
+    fixed = port_leaves(block)
+    donors = [inst for inst in block.getInsts()
+              if inst.getMaster().getName().startswith("SDFH")
+              and clock_port(inst.findITerm("CLK").getNet(), roots) == "clk"
+              and inst.findITerm("CLK").getNet().getName() not in fixed]
+    print(f"seed_eco: {len(fixed)} clock leaves of port registers left alone")
+    used = set()
+    held = os.environ.get("ECO_ROUTE", "incremental") == "held"
+
+    def leaf(place):
+        free = [inst for inst in donors if inst.findITerm("CLK").getNet().getName() not in used]
+        donor = nearest(place, free)
+        used.add(donor.findITerm("CLK").getNet().getName())
+        return donor.findITerm("CLK").getNet(), donor.findITerm("SE").getNet()
+
     def flop(name, next_state, place):
-        return edit.cell(SCAN_FLOP, name, {"D": next_state}, place)
+        if held:
+            return edit.cell(SCAN_FLOP, name, {"D": next_state}, place)
+        clock, enable = leaf(place)
+        return edit.cell(SCAN_FLOP, name, {"D": next_state, "CLK": clock, "SE": enable}, place)
 
     # Bank seeds and index
     # Every bank holds its seed beside its index flops, so the seed reaches
@@ -781,41 +807,27 @@ def main():
                       {"A1": take_desc, "A2": selected, "B": before, "Y": after}, location(register))
             print(f"seed_eco: {register.getName()} takes the page seed with take_desc")
 
-    # Legalize the new cells alone
-    legalize(design, block, placed)
-    held = os.environ.get("ECO_ROUTE", "held") == "held"
-    if held:
-        clear_of_wires(block, placed, edit.touched | edit.new_nets)
-
-    # Clock leaves and scan enables of ungated clk registers
-    # A new flop joins the leaf of the nearest ungated clk flop to where it
-    # stands, but each leaf takes one new flop at most and leaves of port
-    # registers take none. In eco-3 all 16 egress seed flops joined one
-    # leaf of 13 sinks, whose arrival at FF then came 37 ps late and broke
-    # hold on their scan inputs. In eco-7 the leaves were chosen before the
-    # flops moved clear of M2 wires, and a leaf stretched 30 um to a moved
-    # flop missed hold at FF by 1.4 ps.
-    roots = {}
-    fixed = port_leaves(block)
-    donors = [inst for inst in block.getInsts()
-              if inst.getMaster().getName().startswith("SDFH") and inst.getName() in placed
-              and clock_port(inst.findITerm("CLK").getNet(), roots) == "clk"
-              and inst.findITerm("CLK").getNet().getName() not in fixed]
-    print(f"seed_eco: {len(fixed)} clock leaves of port registers left alone")
-    used = set()
-    for seed in new_flops:
-        free = [inst for inst in donors if inst.findITerm("CLK").getNet().getName() not in used]
-        donor = nearest(location(seed), free)
-        used.add(donor.findITerm("CLK").getNet().getName())
-        edit.connect(seed.findITerm("CLK"), donor.findITerm("CLK").getNet())
-        edit.connect(seed.findITerm("SE"), donor.findITerm("SE").getNet())
-
     # Scan chains
     chains = read_chains(os.environ["CHAINS_IN"])
-    for seed in new_flops:
-        index = stitch(edit, chains, seed)
-        print(f"seed_eco: {seed.getName()} stitched into chain {index}")
-    write_chains(os.environ["CHAINS_OUT"], chains)
+
+    def chain(flops):
+        for seed in flops:
+            index = stitch(edit, chains, seed)
+            print(f"seed_eco: {seed.getName()} stitched into chain {index}")
+        write_chains(os.environ["CHAINS_OUT"], chains)
+
+    if not held:
+        chain(new_flops)
+
+    # Legalize the new cells alone
+    legalize(design, block, placed)
+    if held:
+        clear_of_wires(block, placed, edit.touched | edit.new_nets)
+        for seed in new_flops:
+            clock, enable = leaf(location(seed))
+            edit.connect(seed.findITerm("CLK"), clock)
+            edit.connect(seed.findITerm("SE"), enable)
+        chain(new_flops)
 
     # Timing of the changed nets
     # Nets that kept their pins take the base design's extracted wires, and
@@ -878,9 +890,24 @@ def main():
     print(f"seed_eco: {len(added)} cells added ({repairs} by repair), wires of {rerouted} nets removed")
     tcl(design, f"global_route -end_incremental -congestion_report_file {reports}/seed_eco_congestion.rpt")
 
-    # ECO_ROUTE = incremental routes in the stage's own session, as in
-    # eco-4, where the router also moved 328 base nets.
+    # ECO_ROUTE = held routes the open nets with every other net held. In
+    # eco-7 it left shorts at two flops that found no clear site, and corner
+    # spacing errors against held wires that the scratch router does not
+    # check, so the stage routes in its own session by default, as in
+    # eco-4.
     if held:
+        # Base wires still across a new flop's M2 shapes, where no clear
+        # site was found, are rerouted too. In eco-7 two such flops were
+        # left shorted to them.
+        boxes = wire_boxes(block, "M2", set())
+        layer = block.getDb().getTech().findLayer("M2")
+        crossed = set()
+        for inst in added:
+            shapes = cell_boxes(inst.getMaster(), "M2", *location(inst), inst.getOrient())
+            crossed |= crossing(boxes, shapes, layer.getSpacing(), 2 * layer.getPitch())
+        for name in sorted(crossed):
+            odb.dbWire_destroy(block.findNet(name).getWire())
+        print(f"seed_eco: wires of {len(crossed)} nets across new cells removed")
         drc = route_held(design, block, target, reports)
     else:
         drc = route_incremental(design, block, reports)
