@@ -125,41 +125,51 @@ are these:
    ``out_data`` and ``skid_data`` bits 63:56 that ORs in the selected seed
    while ``take_desc`` is high. Those bits are 0 on a descriptor beat in
    the base design, so the OR gives the patched RTL's value.
-5. The new cells are legalized with every base cell locked and one free
+5. Every new flop is an ``SDFHx1`` on the clock leaf and scan enable of
+   the nearest ungated ``clk`` flop, and is stitched in front of the
+   nearest flop of a ``clk`` chain. The new chain order is written to
+   reports/scan_chains.txt of the ECO.
+6. The new cells are legalized with every base cell locked and one free
    site on each side of them, so that no base cell moves and the router
-   can still reach the pins beside them. A new scan flop has M2 shapes
-   across most of its width, so a base wire on M2 over it would have to
-   be rerouted. Each such flop moves to the nearest free site, at most
-   30 um and 16 rows away, that no M2 wire of a net that keeps its wires
-   comes within spacing of, and is locked there.
-6. Every new flop is an ``SDFHx1``. Where it now stands, it joins the
-   clock leaf and scan enable of the nearest ungated ``clk`` flop, and is
-   stitched in front of the nearest flop of a ``clk`` chain. The new
-   chain order is written to reports/scan_chains.txt of the ECO.
+   can still reach the pins beside them.
 7. Timing of the changed nets: unchanged nets keep the base's extracted
    wires and the new and changed nets take a placement estimate. Every
    other net is dont_touch, so repair_design and hold repair (scan_en
    free, as in the base flow) buffer only the changed nets.
 8. The wires of every base net whose pins changed are removed and the
    incremental global route closes.
-9. The open nets are routed with every other net held
-   (eco/held_route.py). The database is written as DEF, each net that
-   keeps its wires becomes a special net of supply use with the same
-   shapes, and a scratch session routes the open nets alone. Their wires
-   are then copied into the ECO database. Where markers remain after five
-   passes, the held nets that they name are released and all open nets
-   are routed again, in at most three more attempts of 24 passes. A
-   marker between open nets alone that outlasts 24 passes also releases
-   every held net within 0.25 um of it.
+9. The detailed router routes the open nets in the same session. Where
+   it stops with DRT-1231 on a pin of an untouched net beside a new cell,
+   that net's wires are removed too and it runs again. This is the route
+   of eco-4, and the stage's default.
 
-The router blocks the shapes of supply nets only. The shapes of a
-special net of signal use only cost more, and in eco-5, which held the
-nets that way, the router ran wires through them and sign-off found 64
-shorts. With ``ECO_ROUTE=incremental`` the open nets are routed instead
-in the stage's own session, as in eco-4. Where the router stops there
-with DRT-1231 on a pin of an untouched net beside a new cell, that net's
-wires are removed too and it runs again. That route also moved 328 base
-nets that the ECO had not changed.
+The router in step 9 also moves base nets that the ECO did not change
+(328 in eco-4), which is why the rerouted-net goal is missed.
+``ECO_ROUTE=held`` selects the held route instead, which keeps every
+other net as it is:
+
+- After legalization each new scan flop, whose M2 shapes span most of
+  its width, moves to the nearest free site, at most 30 um and 16 rows
+  away, that no M2 wire of a net that keeps its wires comes within
+  spacing of, and is locked there. Only then does it join a clock leaf
+  and a chain, from where it stands. Base wires still across a new flop
+  are removed before routing.
+- The open nets are routed by eco/held_route.py. The database is written
+  as DEF, each net that keeps its wires becomes a special net of supply
+  use with the same shapes, and a scratch session routes the open nets
+  alone. Their wires are then copied into the ECO database. Where
+  markers remain after five passes, the held nets that they name are
+  released and all open nets are routed again, in at most three more
+  attempts of 24 passes. A marker between open nets alone that outlasts
+  24 passes also releases every held net within 0.25 um of it.
+
+The router blocks the shapes of supply nets only, and a special net of
+signal use merely costs more to cross. eco-5 held the nets that way and
+the router ran wires through them (64 shorts). With supply use (eco-7)
+the rerouted nets came within the goal, at 481, but the scratch router
+also does not check corner spacing against supply shapes, and sign-off
+found 82 corner-spacing errors between copied and held wires. That is
+why the held route is not the default.
 
 flow/finish.tcl then fills, writes the database, DEF, netlist and SPEF as
 for the base, and the GDS is streamed the same way.
@@ -175,4 +185,6 @@ The signed-off figures are in runs/eco-4.rst. Every target of the
 specification holds after the ECO, and the worst seeded index path (bank
 T2_3) keeps 28.9 ps at SS. The ECO's goal on rerouted nets is missed
 (790 against 500), as signoff/pending explains, so its sign-off is
-SIGNOFF OPEN.
+SIGNOFF OPEN, and a release run fails on it (runs/release-1.0.rst).
+The held route met the goal in eco-7 but left a layout that fails LVS,
+DRC and hold (runs/eco-7.rst).

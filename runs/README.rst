@@ -34,6 +34,8 @@ eco-4              sign-off (GDS)  +28.7   0       +1.5   n/a       0        44,
 eco-5              sign-off, part  +29.3   0       +1.9   n/a       shorts   held route; flow's own timing, FAIL
 release-1.0 base   sign-off (GDS)  +32.6   0       +1.6   0         0        43,893 cells, 55.3%, PASS, release
 release-1.0 ECO    sign-off (GDS)  +28.7   0       +1.5   n/a       0        44,193 cells, 55.4%, FAIL, release
+eco-6              ECO route       +21.2   n/a     +15.3  n/a       4 mkrs   held route stopped; estimates
+eco-7              sign-off (GDS)  +15.1   0       -1.4   n/a       28       481 nets rerouted; FAIL
 =================  ==============  ======  ======  =====  ========  =======  =========================
 
 Verification runs, which decide no layout figure:

@@ -77,3 +77,10 @@ nets. The held route keeps the fixes of all three causes behind
 and base wires still across a new flop are rerouted. The corner-spacing
 errors have no fix in it yet, so a fourth attempt would have to route or
 check the open nets against ordinary, not special, neighbours.
+
+A trial of that on eco-7's routed database was started: every held net
+lost its global-route guides, so that the router in the stage's own
+session checks their wires but may not rip them up, and the 482 open
+nets kept theirs. Its first pass rerouted every open net and left 388
+markers. It was stopped in the second pass, to free memory for the
+release checkout's ECO stage, so it decided nothing.

@@ -25,10 +25,12 @@ and every own check passes on it, but it is not signed off: `signoff run
 signoff/outrigger_eco.toml --release` gave SIGNOFF FAIL, 29 checks
 passed, failed: goals, where a plain run lists the same miss as open
 (eco-4). The ECO's own goal on rerouted nets is missed (790 against at
-most 500). Two different attempts have not closed it (eco-4, and eco-5,
-whose held route shorted wires); a third is not yet made. The miss stays
-in signoff/pending, and release 1.0 of the ECO stands on eco-4's route,
-marked as not signed off.
+most 500). Three different attempts have not closed it with a clean
+layout: eco-4 let the router move neighbours, eco-5 held them as special
+wiring and shorted wires, and eco-7 held them as supply shapes, which
+met the goal at 481 but failed LVS, DRC and hold. The miss stays in
+signoff/pending with its best clean figure, and release 1.0 of the ECO
+stands on eco-4's route, marked as not signed off.
 
 ## Targets and results
 
@@ -137,16 +139,23 @@ checkout. A stage reruns when the content of its inputs changes.
 
 - The ECO is not signed off. Its own goal on rerouted nets was set
   before the first ECO run at 500, for base nets alone, and the figure
-  also counts the 300 new nets. With the router free to move neighbours
-  (eco-4, and the release) it is 790: 491 base nets, of which
-  163 had their pins changed and 328 were moved by the router. The goal
-  stays as it was set, and the miss is listed in signoff/pending.
-  The second attempt (eco-5) routed the 496 open nets with every other
-  net held as special wiring in a scratch session; the router there did
-  not keep clear of special nets of signal use, and sign-off's lvs found
-  64 shorts (runs/eco-5.rst). A third attempt would give the held shapes
-  as routing blockages and release beforehand every held net whose wires
-  cross a new cell. It has not been made.
+  also counts the new nets. With the router free to move neighbours
+  (eco-4, and the release) it is 790: 300 new nets and 491 base nets, of
+  which 163 had their pins changed and 328 were moved by the router. The
+  goal stays as it was set, and the miss is listed in signoff/pending.
+  eco-5 routed the open nets with every other net held as special wiring
+  of signal use in a scratch session, and the router ran through it (64
+  shorts, runs/eco-5.rst). eco-7 held them as supply nets, which the
+  router blocks, moved the new flops clear of base M2 wires and released
+  held nets by the router's markers. It rerouted 481 nets, within the
+  goal, but sign-off found 3 shorts at two flops that had found no clear
+  site, 82 corner-spacing errors between new and held wires, which the
+  scratch router does not check against supply shapes, and hold at FF
+  missed by 1.4 ps on a clock leaf stretched to a moved flop
+  (runs/eco-7.rst). The first and last causes have fixes behind
+  `ECO_ROUTE=held`; the corner spacing needs the open nets routed against
+  ordinary neighbours that the router may not move, which has not been
+  tried to the end.
 - The release's `make signoff` could not run sign-off inside itself with
   both `--record` and `--release` (signoff refuses the pair), and its ECO
   stage was restarted at commit 0f25611 in the same checkout after eco-5
