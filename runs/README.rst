@@ -36,6 +36,7 @@ release-1.0 base   sign-off (GDS)  +32.6   0       +1.6   0         0        43,
 release-1.0 ECO    sign-off (GDS)  +28.7   0       +1.5   n/a       0        44,193 cells, 55.4%, FAIL, release
 eco-6              ECO route       +21.2   n/a     +15.3  n/a       4 mkrs   held route stopped; estimates
 eco-7              sign-off (GDS)  +15.1   0       -1.4   n/a       28       481 nets rerouted; FAIL
+eco-8              sign-off (GDS)  +28.7   0       +1.5   n/a       0        eco-4 rebuilt at 053f9da, OPEN
 =================  ==============  ======  ======  =====  ========  =======  =========================
 
 Verification runs, which decide no layout figure:

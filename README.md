@@ -160,6 +160,10 @@ checkout. A stage reruns when the content of its inputs changes.
   both `--record` and `--release` (signoff refuses the pair), and its ECO
   stage was restarted at commit 0f25611 in the same checkout after eco-5
   had found the held route's shorts. runs/release-1.0.rst gives each step.
+  After the held-route changes, `make signoff-eco` in that checkout at
+  commit 053f9da rebuilt the released ECO layout exactly (eco-8, SIGNOFF
+  OPEN on the same goal). A single `make signoff` of both levels at one
+  commit from a clean checkout has not been run.
 - `out_ready` still feeds the counter events for accepted descriptors and
   pages, and that path to the counters' clock gates is the block's worst
   setup path: 32.6 ps at SS (3.5% of the period) in the base and 28.7 ps
