@@ -50,8 +50,8 @@ outlasts 24 passes is taken to be boxed in by held wires, and every held
 net within 0.25 um of it on its layer and the layers beside it is
 released as well. On the second attempt's report that releases 9 nets
 (two of them clock leaves of egress registers), which leaves 482 open
-nets for the third attempt. The stage's new result, and its sign-off,
-are in runs/release-1.0.rst.
+nets for the third attempt. The stage's result with it, and its sign-off, are in
+runs/eco-7.rst.
 
 Not checked in this run: nothing was routed to the end, so there was no
 sign-off run.

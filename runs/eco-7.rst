@@ -72,9 +72,10 @@ path report gave the seeded index of T2_3 33.9 ps and its seed flops
 
 Since the held route's layout fails LVS and DRC, the stage's default
 went back to eco-4's route, which gives a clean layout at 790 rerouted
-nets. The held route keeps the fixes of all three causes behind
+nets. The held route keeps fixes of two of the causes behind
 ``ECO_ROUTE=held``: the flops join their leaf and chain after they move,
-and base wires still across a new flop are rerouted. The corner-spacing
+and base wires still across a new flop are rerouted. Neither fix has
+been run yet. The corner-spacing
 errors have no fix in it yet, so a fourth attempt would have to route or
 check the open nets against ordinary, not special, neighbours.
 
