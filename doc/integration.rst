@@ -114,7 +114,7 @@ path. So the 400 ps budget on
 ``out_ready`` has little in hand and must be met in full on the chip's
 side.
 
-Hold has little in hand at FF. In the base (release-1.0) the worst paths
+Hold has little in hand at FF. In the base (release-1.0-r2) the worst paths
 are ``in_valid`` to its two capture registers, 1.6 and 1.9 ps with the
 budget's minimum input delay of 0 ps, and the ingress hold registers to
 the page buffer macros' data pins, 2.6 and 4.0 ps. The chip must

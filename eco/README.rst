@@ -185,6 +185,6 @@ The signed-off figures are in runs/eco-4.rst. Every target of the
 specification holds after the ECO, and the worst seeded index path (bank
 T2_3) keeps 28.9 ps at SS. The ECO's goal on rerouted nets is missed
 (790 against 500), as signoff/pending explains, so its sign-off is
-SIGNOFF OPEN, and a release run fails on it (runs/release-1.0.rst).
+SIGNOFF OPEN, and a release run fails on it (runs/release-1.0.rst, runs/release-1.0-r2.rst).
 The held route met the goal in eco-7 but left a layout that fails LVS,
 DRC and hold (runs/eco-7.rst).

@@ -10,37 +10,41 @@ controller to the north and the DRAM controller to the south.
 
 ![Routed layout](runs/route.png)
 
-Release 1.0 was built in a clean checkout with an empty build folder
-(runs/release-1.0.rst): the base from `make signoff` at commit 701de57,
-and the ECO by `make signoff-eco` at commit 0f25611 in the same checkout,
-after the first make run's ECO route had been found to short wires. The
-base design is signed off at its targets: `signoff run
-signoff/outrigger.toml --release` gave SIGNOFF PASS, 29 checks passed, on
-that build, whose layout is identical to route-9's. Every own check
-passed.
+Release 1.0 was built by one `make signoff` in a clean checkout at
+commit ea7fa18, whose build folder held only a link to the locked limits
+(release-1.0-r2, runs/release-1.0-r2.rst). The base design is signed off at its targets:
+`signoff run signoff/outrigger.toml --release` gave SIGNOFF PASS, 29
+checks passed, on that build, whose final database is identical to
+route-9's. Every own check passed. The make run's own sign-off steps
+record the figures (`--record`), and the release runs were made after
+them on the same build, since signoff takes the two flags only in runs
+of their own. A first build of release 1.0 took two make runs in one
+checkout, at commits 701de57 and 0f25611 (runs/release-1.0.rst), and gave
+the same figures.
 
 The late change (a per-page seed for the 2-byte table hashes) was taken
-as an ECO on that database. It meets every target of the specification,
-and every own check passes on it, but it is not signed off: `signoff run
-signoff/outrigger_eco.toml --release` gave SIGNOFF FAIL, 29 checks
-passed, failed: goals, where a plain run lists the same miss as open
-(eco-4). The ECO's own goal on rerouted nets is missed (790 against at
-most 500). Three different attempts have not closed it with a clean
-layout: eco-4 let the router move neighbours, eco-5 held them as special
-wiring and shorted wires, and eco-7 held them as supply shapes, which
-met the goal at 481 but failed LVS, DRC and hold. The miss stays in
-signoff/pending with its best clean figure, and release 1.0 of the ECO
-stands on eco-4's route, marked as not signed off.
+as an ECO on that database in the same make run. It meets every target
+of the specification, and every own check passes on it, but it is not
+signed off: `signoff run signoff/outrigger_eco.toml --release` gave
+SIGNOFF FAIL, 29 checks passed, failed: goals, where the make run's own
+sign-off lists the same miss as open. The ECO's own goal on rerouted nets
+is missed (790 against at most 500). Three different attempts have not
+closed it with a clean layout: eco-4 let the router move neighbours,
+eco-5 held them as special wiring and shorted wires, and eco-7 held them
+as supply shapes, which met the goal at 481 but failed LVS, DRC and hold.
+The miss stays in signoff/pending with its best clean figure, and release
+1.0 of the ECO stands on eco-4's route, marked as not signed off.
 
 ## Targets and results
 
-Each figure comes from release-1.0 (runs/release-1.0.rst), whose
-layouts are identical to route-9's for the base and eco-4's after the ECO,
-with the same figures to the last digit.
+Each figure comes from release-1.0-r2 (runs/release-1.0-r2.rst), whose
+final databases are identical to route-9's for the base and eco-4's after
+the ECO, with the same figures to the last digit as the first build of
+release 1.0.
 Sign-off figures come from `signoff run` with extracted parasitics, on
 the routed GDS, in both modes at SS, TT and FF.
 
-| target | requirement | base, release-1.0 | after the ECO, release-1.0 |
+| target | requirement | base, release-1.0-r2 | after the ECO, release-1.0-r2 |
 |---|---|---|---|
 | core clock, setup | 0.943 ns at SS, 0.63 V, 100 C | +32.6 ps (func), +2437 ps (shift) | +28.7 ps (func), +2437 ps (shift) |
 | AXI clock | 1.886 ns, from `clk` | met in the same run | met in the same run |
@@ -156,14 +160,6 @@ checkout. A stage reruns when the content of its inputs changes.
   `ECO_ROUTE=held`; the corner spacing needs the open nets routed against
   ordinary neighbours that the router may not move, which has not been
   tried to the end.
-- The release's `make signoff` could not run sign-off inside itself with
-  both `--record` and `--release` (signoff refuses the pair), and its ECO
-  stage was restarted at commit 0f25611 in the same checkout after eco-5
-  had found the held route's shorts. runs/release-1.0.rst gives each step.
-  After the held-route changes, `make signoff-eco` in that checkout at
-  commit 053f9da rebuilt the released ECO layout exactly (eco-8, SIGNOFF
-  OPEN on the same goal). A single `make signoff` of both levels at one
-  commit from a clean checkout has not been run.
 - `out_ready` still feeds the counter events for accepted descriptors and
   pages, and that path to the counters' clock gates is the block's worst
   setup path: 32.6 ps at SS (3.5% of the period) in the base and 28.7 ps
