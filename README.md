@@ -12,15 +12,16 @@ controller to the north and the DRAM controller to the south.
 
 Release 1.0 was built by one `make signoff` in a clean checkout at
 commit ea7fa18, whose build folder held only a link to the locked limits
-(release-1.0-r2, runs/release-1.0-r2.rst). The base design is signed off at its targets:
-`signoff run signoff/outrigger.toml --release` gave SIGNOFF PASS, 29
-checks passed, on that build, whose final database is identical to
-route-9's. Every own check passed. The make run's own sign-off steps
-record the figures (`--record`), and the release runs were made after
-them on the same build, since signoff takes the two flags only in runs
-of their own. A first build of release 1.0 took two make runs in one
-checkout, at commits 701de57 and 0f25611 (runs/release-1.0.rst), and gave
-the same figures.
+(release-1.0-r2, runs/release-1.0-r2.rst). The base design is signed off
+at its targets: `signoff run signoff/outrigger.toml --release` gave
+SIGNOFF PASS, 29 checks passed, on that build. Every own check passed.
+The make run's own sign-off steps record the figures (`--record`), and
+the release runs were made after them on the same build, since signoff
+takes the two flags only in runs of their own. A first build of release
+1.0 took two make runs in one checkout, at commits 701de57 and 0f25611
+(runs/release-1.0.rst). Both levels' final databases from the one make
+run have the same SHA-256 as that build's, and the sign-off figures are
+the same.
 
 The late change (a per-page seed for the 2-byte table hashes) was taken
 as an ECO on that database in the same make run. It meets every target
@@ -37,10 +38,8 @@ The miss stays in signoff/pending with its best clean figure, and release
 
 ## Targets and results
 
-Each figure comes from release-1.0-r2 (runs/release-1.0-r2.rst), whose
-final databases are identical to route-9's for the base and eco-4's after
-the ECO, with the same figures to the last digit as the first build of
-release 1.0.
+Each figure comes from release-1.0-r2 (runs/release-1.0-r2.rst). The
+base's layout is route-9's and the ECO's is eco-4's, rebuilt.
 Sign-off figures come from `signoff run` with extracted parasitics, on
 the routed GDS, in both modes at SS, TT and FF.
 
@@ -66,7 +65,7 @@ the routed GDS, in both modes at SS, TT and FF.
 | electrical | slew, capacitance, port buffers | pass | pass |
 | bench, coverage, mutants | sign-off bars | pass: coverage 100% of lines and branches, mutants 29 of 30 and 20 of 20; the survivor is caught by the state edge check | pass: coverage 100% (606 lines, 266 branches), mutants 29 of 30 and 20 of 20 |
 | ECO goals | set before the first ECO run |  | cells added 300 (at most 305), removed 0, moved 0; nets rerouted 790 (at most 500), open |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release run | not signed off: release run SIGNOFF FAIL, 29 checks passed, failed: goals (open in a plain run, eco-4) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release run | not signed off: release run SIGNOFF FAIL, 29 checks passed, failed: goals (open in the make run's own sign-off) |
 
 The macros have typical-only timing views, so every figure that involves
 them is an estimate. Sign-off counts each macro at its Liberty power plus
