@@ -170,7 +170,7 @@ include flow/backend.mk
 # then the seed ECO on its final database
 signoff: signoff-base signoff-eco
 
-signoff-base: views $(REPORTS)/route.png $(REPORTS)/final_shift_summary.rpt $(REPORTS)/final_ir.rpt
+signoff-base: base-views $(REPORTS)/route.png $(REPORTS)/final_shift_summary.rpt $(REPORTS)/final_ir.rpt
 	STAGE_IN=$(OUT)/8_final.odb SPEF=$(OUT)/final.spef $(OPENROAD) scripts/path_report.tcl \
 	  2>&1 | tee $(LOGS)/9_paths.log | grep -v '^\[WARNING'
 	python3 scripts/latency_check.py

@@ -209,14 +209,16 @@ Hand-off views
 --------------
 
 Each level has the same set of files in a folder of its own, built from
-the level's final database and its extracted parasitics.
+the level's final database and its extracted parasitics. ``make views``
+builds both, from a clean checkout if need be, and the ECO's set is the
+block for chip integration.
 
-===================  ======================  ====================
-level                folder                  rebuilt by
-===================  ======================  ====================
-base design          build/outrigger/        ``make views``
+===================  ======================  ======================
+level                folder                  rebuilt alone by
+===================  ======================  ======================
+base design          build/outrigger/        ``make base-views``
 after the seed ECO   build/outrigger_eco/    ``make eco-views``
-===================  ======================  ====================
+===================  ======================  ======================
 
 =================================  ===================================================
 file                               content
@@ -232,9 +234,11 @@ file                               content
 ``final.spef``                     extracted parasitics
 =================================  ===================================================
 
-Both sets were built by ``make signoff`` from route-9's and eco-4's final
-databases. They are not signed-off views of the ECO, whose sign-off is
-still open on its rerouted-net goal (see the README).
+Both sets of release 1.0 were built by one ``make signoff`` in a clean
+checkout (release-1.0-r2), from final databases that are route-9's and
+eco-4's layouts. The base's views are signed off. The ECO's are not,
+since its sign-off is still open on its rerouted-net goal (see the
+README).
 
 Each Liberty view is written in a run of its own with one corner loaded,
 because with several corners loaded the fast view takes the slow corner's

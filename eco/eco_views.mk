@@ -3,7 +3,10 @@
 ECO_OUT ?= build/$(TOP)_eco
 ECO_VIEWS := $(ECO_OUT)/views
 
-.PHONY: eco-views
+.PHONY: eco-views views
+
+# Both levels' views: the ECO's is the block that chip integration takes
+views: base-views eco-views
 
 eco-views: $(ECO_VIEWS)/outrigger.lef \
   $(addprefix $(ECO_VIEWS)/outrigger_,slow.lib typical.lib fast.lib func.sdc shift.sdc) \

@@ -1,6 +1,6 @@
 # Clock tree, routing, finishing and hand-off views, after placement
 
-.PHONY: cts groute route route-eco final gds route-image shift-timing views
+.PHONY: cts groute route route-eco final gds route-image shift-timing base-views
 
 VIEWS := $(OUT)/views
 
@@ -12,7 +12,7 @@ final: $(OUT)/8_final.odb
 gds: $(OUT)/final.gds
 route-image: $(REPORTS)/route.png
 shift-timing: $(REPORTS)/final_shift_summary.rpt
-views: $(VIEWS)/outrigger.lef $(addprefix $(VIEWS)/outrigger_,slow.lib typical.lib fast.lib func.sdc shift.sdc) \
+base-views: $(VIEWS)/outrigger.lef $(addprefix $(VIEWS)/outrigger_,slow.lib typical.lib fast.lib func.sdc shift.sdc) \
   $(OUT)/final.gds $(OUT)/final.v $(OUT)/final.spef
 
 BACKEND_TCL := flow/kit.tcl flow/corners.tcl flow/parasitics.tcl flow/report.tcl

@@ -115,8 +115,9 @@ on the placed database, and the floorplan and scan target check.
 `make signoff` rebuilds everything from a clean checkout: synthesis, scan,
 floorplan, grid, placement, clock tree, global and detailed route, the
 residual fixes on the routed database (routed incrementally), fill, GDS
-and the hand-off views (`make views`: abstract LEF, Liberty at SS, TT and
-FF, the resolved SDC of both modes, netlist and SPEF). It then runs the own checks (latency,
+and the hand-off views (`make base-views`: abstract LEF, Liberty at SS,
+TT and FF, the resolved SDC of both modes, netlist and SPEF). It then runs
+the own checks (latency,
 state flops on the rising edge, four-state reset, SLVT share, scan shift
 through every chain, floorplan and chain targets, clock insertion and skew
 per domain, tap and gate, and a report of the plan's risk paths) and the
@@ -131,7 +132,9 @@ synthesised (`eco-synth`) and checked (`eco-check`: model tests, own RTL
 checks and the function part of sign-off). eco/seed_eco.py then makes the
 change on the database and routes it incrementally, and the ECO is
 finished, streamed and given its views (`make eco-views`) as the base
-is. The own checks run again on the ECO's final database, and
+is. `make views` builds both sets, the ECO's being the block that chip
+integration takes. The own checks run again on the ECO's final database,
+and
 `signoff run signoff/outrigger_eco.toml` signs it off from the patched
 copy. eco/README.rst describes the change and the script.
 
