@@ -47,7 +47,8 @@
       "+test=framing",
       "+test=axi",
       "+test=core_reset",
-      "+test=axi_reset"
+      "+test=axi_reset",
+      "+test=reset_crossing"
     ]
   },
   "spec": "doc/plan.rst",

@@ -81,3 +81,8 @@ then fixed, and each row names the test or run that covers the fix.
      - medium
      - The synchroniser output is forced inactive while ``scan_en`` is high.
      - scan shift simulation with constant and mixed patterns through every chain
+   * - DR-14
+     - ``aresetn`` falls 300 ps after a ``clk`` edge that is not followed by an ``aclk`` edge, with ENABLE 0 and an input slot free. The synchroniser output reaches ``in_ready`` through the ENABLE term at the next ``clk`` edge, with no ``aclk`` edge between, so that register can go unresolved. The same untimed assertion reaches the CTRL and read data clock gates, and ``rst_n`` reaches the AXI read data multiplexer.
+     - high
+     - Each synchroniser gives a registered copy of its output. Only that copy reaches the other domain, CTRL, the read data and their clock gates.
+     - bench run ``reset_crossing``, and the restated edges in ``axi_reset``

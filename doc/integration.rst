@@ -202,7 +202,7 @@ page's length or whether it is sent raw.
 
 ``rst_n`` alone leaves CTRL as it is, so the first page after the reset
 takes SEED as last written. ``aresetn`` alone returns SEED to 0 from the
-first ``aclk`` edge after the pin falls, and a page already in the
+second ``aclk`` edge after the pin falls, and a page already in the
 compressor keeps its seed.
 
 Hand-off views

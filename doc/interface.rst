@@ -180,9 +180,11 @@ FRAME_ERRORS      a beat that makes a framing error is accepted
 Resets
 ------
 
-Each reset acts on its own domain. Both assert at once when the pin falls
-and release two edges of the domain's clock after the pin rises. Shift
-mode holds both pins high.
+Each reset acts on its own domain. The domain's handshakes fall at once
+when the pin falls, its other registers clear at the following edges of
+its clock, and the reset releases two edges of that clock after the pin
+rises. A low pulse of any length has the full effect of the reset, even
+when no clock edge falls inside it. Shift mode holds both pins high.
 
 ====================  ===============================================
 reset                 effect
@@ -193,14 +195,18 @@ reset                 effect
                       count returns to 0 and the counters clear.
                       ``in_ready`` and ``out_valid`` fall when the pin
                       falls. CTRL and the AXI interface are not
-                      touched. A read of a counter or STATUS during the
-                      reset returns 0.
+                      touched. A counter or STATUS read accepted at
+                      the first ``clk`` edge after the pin falls
+                      returns the value from before that edge. Later
+                      reads during the reset return 0.
 ``aresetn`` alone     the AXI interface and CTRL return to their reset
                       values. ``s_axi_awready``, ``s_axi_wready``,
                       ``s_axi_arready``, ``s_axi_bvalid`` and
                       ``s_axi_rvalid`` fall when the pin falls, so an
-                      unanswered response is lost. The core goes on
-                      with ENABLE taken as 1 from the reset value.
+                      unanswered response is lost. CTRL takes its
+                      reset value at the second ``aclk`` edge after
+                      the pin falls, and from that edge the core goes
+                      on with ENABLE taken as 1.
 ====================  ===============================================
 
 A reset releases inside the block at the second rising edge of its clock
@@ -208,8 +214,9 @@ after the pin rises. The handshake registers can rise at the third edge,
 so the first access transfers at the fourth. For the core that means
 ``in_ready`` is high after the third ``clk`` edge and a beat with
 ``in_first`` offered then is accepted at the fourth. For the register
-interface a read or write offered after the third ``aclk`` edge is
-accepted at the fourth.
+interface a read offered after the third ``aclk`` edge is accepted at the
+fourth, and a write at the fifth, since its readies rise at the edge after
+both valids are seen.
 
 Requests that meet
 ------------------

@@ -364,7 +364,13 @@ second edge. The registers behind the handshakes (``in_ready``,
 ``s_axi_bvalid``, ``s_axi_rvalid``) take that reset asynchronously too, so
 no port accepts a transfer or holds a response valid from the moment the
 pin asserts. Every other register takes the synchronised reset
-synchronously. The synchroniser output is forced inactive while
+synchronously. The synchroniser also gives a registered copy of its output,
+which changes only at edges of its own clock. That copy is the only form in
+which a reset reaches the other domain (the core reset into the read data
+multiplexer) or a register that the other domain reads (CTRL, the read
+data and their clock gates). So each reset crosses as a timed path between
+related clocks, and a reset that falls close to an edge of the other clock
+cannot leave a register of that domain unresolved. The synchroniser output is forced inactive while
 ``scan_en`` is high, because its flops hold scan data during shift.
 
 Every flop is scanned. Plain flops become scan flops (``SDFH``) and the

@@ -46,6 +46,9 @@ run                   what it covers
                       one register in one cycle, ENABLE
 ``core_reset``        ``rst_n`` alone in mid-page and mid-egress (DR-6)
 ``axi_reset``         ``aresetn`` alone in mid-write (DR-6)
+``reset_crossing``    ``aresetn`` falling between two ``clk`` edges with ENABLE 0,
+                      and ``rst_n`` falling 20 ps before the ``aclk`` edge that
+                      accepts a counter read
 ====================  ===========================================================
 
 The runs take under 2 s of simulation together. The ``workload`` run

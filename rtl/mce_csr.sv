@@ -6,6 +6,7 @@
 module mce_csr (
   input  logic        aclk,
   input  logic        rst_n,
+  input  logic        rst_clocked_n,
   input  logic        scan_en,
 
   input  logic [11:0] s_axi_awaddr,
@@ -26,7 +27,7 @@ module mce_csr (
   output logic        s_axi_rvalid,
   input  logic        s_axi_rready,
 
-  input  logic        core_rst_n,
+  input  logic        core_rst_clocked_n,
   input  logic [2:0]  status,
   input  logic [31:0] pages_in,
   input  logic [31:0] pages_out,
@@ -76,6 +77,10 @@ module mce_csr (
   end
 
   // CTRL
+  // The reset reaches CTRL, its clock gate and ENABLE only through the
+  // registered reset, so ENABLE changes at aclk edges alone, as it does for a
+  // write. CTRL returns to its reset value at the second aclk edge after
+  // aresetn falls.
   logic       ctrl_write;
   logic       ctrl_clk;
   logic       ctrl_enable;
@@ -85,13 +90,13 @@ module mce_csr (
 
   mce_clock_gate u_ctrl_gate (
     .clk         (aclk),
-    .enable      (ctrl_write | !rst_n),
+    .enable      (ctrl_write | !rst_clocked_n),
     .test_enable (scan_en),
     .gated_clk   (ctrl_clk)
   );
 
   always_ff @(posedge ctrl_clk) begin
-    if (!rst_n) begin
+    if (!rst_clocked_n) begin
       ctrl_enable <= 1'b1;
       scratch <= '0;
     end else begin
@@ -102,9 +107,7 @@ module mce_csr (
     end
   end
 
-  // ENABLE takes its reset value as soon as aresetn falls, because the CTRL
-  // flop itself clears only at the next aclk edge.
-  assign enable = ctrl_enable | !rst_n;
+  assign enable = ctrl_enable;
 
   // Read handshake
   logic read_take;
@@ -128,8 +131,9 @@ module mce_csr (
   end
 
   // Read data
-  // Core registers read as 0 while the core is in reset, including the first
-  // clk edge of that reset, before the counters have cleared.
+  // Core registers read as 0 while the core is in reset. The core reset comes
+  // registered, so a read taken at the first clk edge after rst_n falls
+  // returns the value from before that edge.
   logic [31:0] read_value;
   logic [31:0] core_value;
   logic        read_clk;
@@ -158,7 +162,7 @@ module mce_csr (
       read_value = ID;
     else if (s_axi_araddr[4:2] == 3'd1)
       read_value = {16'd0, scratch, 7'd0, ctrl_enable};
-    else if (!core_rst_n)
+    else if (!core_rst_clocked_n)
       read_value = '0;
     else
       read_value = core_value;
@@ -166,13 +170,13 @@ module mce_csr (
 
   mce_clock_gate u_read_gate (
     .clk         (aclk),
-    .enable      (read_take | !rst_n),
+    .enable      (read_take | !rst_clocked_n),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    if (!rst_n) begin
+    if (!rst_clocked_n) begin
       s_axi_rdata <= '0;
       s_axi_rresp <= OKAY;
     end else begin

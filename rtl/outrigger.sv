@@ -53,20 +53,24 @@ module outrigger #(
 
   // Resets
   logic core_rst_n;
+  logic core_rst_clocked_n;
   logic axi_rst_n;
+  logic axi_rst_clocked_n;
 
   mce_reset_sync u_core_reset (
     .clk       (clk),
-    .rst_in_n  (rst_n),
-    .scan_en   (scan_en),
-    .rst_out_n (core_rst_n)
+    .rst_in_n      (rst_n),
+    .scan_en       (scan_en),
+    .rst_out_n     (core_rst_n),
+    .rst_clocked_n (core_rst_clocked_n)
   );
 
   mce_reset_sync u_axi_reset (
     .clk       (aclk),
-    .rst_in_n  (aresetn),
-    .scan_en   (scan_en),
-    .rst_out_n (axi_rst_n)
+    .rst_in_n      (aresetn),
+    .scan_en       (scan_en),
+    .rst_out_n     (axi_rst_n),
+    .rst_clocked_n (axi_rst_clocked_n)
   );
 
   // Ingress
@@ -359,34 +363,35 @@ module outrigger #(
 
   // Registers
   mce_csr u_csr (
-    .aclk          (aclk),
-    .rst_n         (axi_rst_n),
-    .scan_en       (scan_en),
-    .s_axi_awaddr  (s_axi_awaddr),
-    .s_axi_awvalid (s_axi_awvalid),
-    .s_axi_awready (s_axi_awready),
-    .s_axi_wdata   (s_axi_wdata),
-    .s_axi_wstrb   (s_axi_wstrb),
-    .s_axi_wvalid  (s_axi_wvalid),
-    .s_axi_wready  (s_axi_wready),
-    .s_axi_bresp   (s_axi_bresp),
-    .s_axi_bvalid  (s_axi_bvalid),
-    .s_axi_bready  (s_axi_bready),
-    .s_axi_araddr  (s_axi_araddr),
-    .s_axi_arvalid (s_axi_arvalid),
-    .s_axi_arready (s_axi_arready),
-    .s_axi_rdata   (s_axi_rdata),
-    .s_axi_rresp   (s_axi_rresp),
-    .s_axi_rvalid  (s_axi_rvalid),
-    .s_axi_rready  (s_axi_rready),
-    .core_rst_n    (core_rst_n),
-    .status        ({egress_busy, core_busy, ingress_busy}),
-    .pages_in      (pages_in),
-    .pages_out     (pages_out),
-    .pages_raw     (pages_raw),
-    .bytes_out     (bytes_out),
-    .frame_errors  (frame_errors),
-    .enable        (enable)
+    .aclk               (aclk),
+    .rst_n              (axi_rst_n),
+    .rst_clocked_n      (axi_rst_clocked_n),
+    .scan_en            (scan_en),
+    .s_axi_awaddr       (s_axi_awaddr),
+    .s_axi_awvalid      (s_axi_awvalid),
+    .s_axi_awready      (s_axi_awready),
+    .s_axi_wdata        (s_axi_wdata),
+    .s_axi_wstrb        (s_axi_wstrb),
+    .s_axi_wvalid       (s_axi_wvalid),
+    .s_axi_wready       (s_axi_wready),
+    .s_axi_bresp        (s_axi_bresp),
+    .s_axi_bvalid       (s_axi_bvalid),
+    .s_axi_bready       (s_axi_bready),
+    .s_axi_araddr       (s_axi_araddr),
+    .s_axi_arvalid      (s_axi_arvalid),
+    .s_axi_arready      (s_axi_arready),
+    .s_axi_rdata        (s_axi_rdata),
+    .s_axi_rresp        (s_axi_rresp),
+    .s_axi_rvalid       (s_axi_rvalid),
+    .s_axi_rready       (s_axi_rready),
+    .core_rst_clocked_n (core_rst_clocked_n),
+    .status             ({egress_busy, core_busy, ingress_busy}),
+    .pages_in           (pages_in),
+    .pages_out          (pages_out),
+    .pages_raw          (pages_raw),
+    .bytes_out          (bytes_out),
+    .frame_errors       (frame_errors),
+    .enable             (enable)
   );
 
 endmodule

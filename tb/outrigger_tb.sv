@@ -650,9 +650,16 @@ module outrigger_tb;
   int rready_delay = 0;
   int bready_delay = 0;
 
-  // ENABLE = 0 is given two clk edges to reach in_ready
+  // ENABLE = 0 is given two clk edges to reach in_ready. CTRL returns to its
+  // reset value at the second aclk edge after aresetn falls.
+  int ctrl_reset_edges = 0;
+
   always @(posedge aclk)
-    if (ctrl_pending) begin
+    if (ctrl_reset_edges != 0) begin
+      ctrl_reset_edges--;
+      if (ctrl_reset_edges == 0)
+        ctrl_model = CTRL_RESET;
+    end else if (ctrl_pending) begin
       if (ctrl_model[0] && !ctrl_next[0])
         enable_off_edge = edge_count + 3;
       ctrl_model = ctrl_next;
@@ -1327,7 +1334,7 @@ module outrigger_tb;
   // AXI reset alone, with pages streaming
   task automatic axi_reset_pulse(int cycles);
     aresetn = 1'b0;
-    ctrl_model = CTRL_RESET;
+    ctrl_reset_edges = 2;
     ctrl_pending = 1'b0;
     #0.010;
     if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
@@ -1480,6 +1487,82 @@ module outrigger_tb;
     check_counters();
   endtask
 
+  // Each reset reaches the other clock domain only at edges of its own clock
+  task automatic test_reset_crossing();
+    logic [31:0] expected;
+
+    // aresetn falls with ENABLE 0 and both input slots free, 300 ps after an
+    // aclk edge, so the next clk edge is not an aclk edge
+    load_case("smoke");
+    write_check(ADDR_CTRL, 32'h0000_0000, 4'hF);
+    wait_cycles(8);
+    if (in_ready || position != 0)
+      fail($sformatf("in_ready %0b at position %0d with ENABLE 0", in_ready, position));
+    @(posedge aclk);
+    #0.300;
+    aresetn = 1'b0;
+    ctrl_reset_edges = 2;
+    ctrl_pending = 1'b0;
+    @(posedge clk);
+    #(settle_ns);
+    if (aclk || in_ready)
+      fail($sformatf("in_ready %0b at the clk edge after aresetn fell, with aclk %0b", in_ready, aclk));
+
+    // ENABLE is 1 from the second aclk edge after the fall, and in_ready
+    // follows by the second clk edge after that
+    repeat (2) @(posedge aclk);
+    repeat (2) @(posedge clk);
+    #(settle_ns);
+    if (!in_ready)
+      fail("in_ready low two clk edges after the second aclk edge after aresetn fell");
+    axi_step();
+    axi_settle();
+    aresetn = 1'b1;
+    wait_cycles(8);
+    read_check(ADDR_CTRL);
+
+    // rst_n falls 20 ps before the aclk edge that accepts a read of PAGES_IN
+    push_page(0);
+    push_page(1);
+    wait_drained(4000);
+    axi_step();
+    s_axi_araddr = ADDR_PAGES_IN;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b1;
+    axi_settle();
+    while (!s_axi_arready) begin
+      axi_step();
+      axi_settle();
+    end
+    expected = pages_in;
+    #(low_ns - settle_ns - 0.020);
+    rst_n = 1'b0;
+    core_reset_check = 1'b1;
+    axi_step();
+    s_axi_arvalid = 1'b0;
+    axi_settle();
+    if (!s_axi_rvalid || s_axi_rdata != expected)
+      fail($sformatf("read of PAGES_IN taken as rst_n fell returns valid %0b data %08h, expected %08h",
+                     s_axi_rvalid, s_axi_rdata, expected));
+    axi_step();
+    s_axi_rready = 1'b0;
+
+    // later reads in the reset return 0
+    read_check(ADDR_PAGES_IN);
+    read_check(ADDR_STATUS);
+
+    @(negedge clk);
+    #(settle_ns);
+    core_release_edge = edge_count + 2;
+    rst_n = 1'b1;
+    wait_cycles(4);
+    core_reset_check = 1'b0;
+    check_counters();
+    push_page(2);
+    wait_drained(4000);
+    check_counters();
+  endtask
+
   // Sequence
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1512,6 +1595,7 @@ module outrigger_tb;
       "axi": test_axi();
       "core_reset": test_core_reset();
       "axi_reset": test_axi_reset();
+      "reset_crossing": test_reset_crossing();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d pages checked at egress, %0d raw", pages_checked, raw_seen);
