@@ -86,9 +86,17 @@ framing error adds one to FRAME_ERRORS. ``in_data``, ``in_first``,
 ``in_last`` and ``in_tag`` are ignored while ``in_valid`` is low.
 
 ``in_ready`` is low during a core reset, while no input slot can take the
-beat, and at position 0 while CTRL.ENABLE is 0. It can fall for a single
-cycle inside a page when ingress writes a slot that egress is reading. It
-never depends on ``in_valid`` in the same cycle.
+beat, and at position 0 while CTRL.ENABLE is 0. At position 0 it is high
+when ENABLE is 1 and an input slot is free. A slot is free once the
+compressor has finished its page, and for a raw page once egress has read
+the page's first pair. Either comes at most three cycles after the page's
+descriptor beat is offered, and with egress stalled the block takes four
+pages before ``in_ready`` stays low. Inside a page it can fall for a single
+cycle when ingress writes a slot that egress is reading. Inside a page it
+also stays low while the next pair would overwrite a pair of a raw page in
+the same slot that egress has not yet read, which lasts as long as
+``out_ready`` holds egress back. ``in_ready`` never depends on
+``in_valid`` in the same cycle.
 
 Egress
 ------
@@ -120,14 +128,16 @@ in order.
 AXI4-Lite
 ---------
 
-The interface takes one write and one read at a time. A write transfers
-when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high. The block then
-raises ``s_axi_awready`` and ``s_axi_wready`` together for one cycle, and
-``s_axi_bvalid`` on the next edge, held until ``s_axi_bready``. A read
-transfers with ``s_axi_arvalid`` and ``s_axi_arready``, and
-``s_axi_rvalid`` rises on the next edge, held until ``s_axi_rready``. No
-new write is accepted while ``s_axi_bvalid`` is high, and no new read while
-``s_axi_rvalid`` is high. Address bits 1:0 are ignored.
+The interface takes one write and one read at a time. When
+``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, the block raises
+``s_axi_awready`` and ``s_axi_wready`` together for one cycle, at the edge
+after it sees both valids, and the write transfers at the next edge.
+``s_axi_bvalid`` rises at the edge where the write transfers and is held
+until ``s_axi_bready``. A read transfers with ``s_axi_arvalid`` and
+``s_axi_arready``. ``s_axi_rvalid`` rises at the edge where the read
+transfers and is held until ``s_axi_rready``. No new write is accepted
+while ``s_axi_bvalid`` is high, and no new read while ``s_axi_rvalid`` is
+high. Address bits 1:0 are ignored.
 
 An address outside the map returns SLVERR, and reads of it return 0. A
 write to a read-only register is ignored and returns OKAY.
@@ -153,9 +163,11 @@ offset   name          access  reset       content
 
 CTRL is written byte by byte under ``s_axi_wstrb``. ENABLE lets ingress
 start new pages. While it is 0, ``in_ready`` is low at position 0 and a
-page in progress completes. A change of ENABLE reaches ``in_ready`` by
-the second ``clk`` edge after the ``aclk`` edge that writes CTRL. SCRATCH is read back as written and has no
-other effect.
+page in progress completes. While it is 0, a beat with ``in_first`` inside
+a page still starts a new page, as in the framing table. A change of
+ENABLE reaches ``in_ready`` by the second ``clk`` edge after the ``aclk``
+edge that writes CTRL. SCRATCH is read back as written and has no other
+effect.
 
 INGRESS_BUSY is 1 while the position count is not 0. CORE_BUSY is 1 from
 the cycle a page starts in the compressor until its descriptor is queued

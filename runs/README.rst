@@ -77,10 +77,12 @@ raise.
 RTL freeze
 ----------
 
-The RTL is frozen at commit f977c12, the last change to rtl/ and macros/.
-From here on an RTL change needs a reason from a report, a review or a
-failing test. The outline that the 52% starting utilization gave is fixed
-with it, and signoff/outrigger.toml holds its widths and heights as goals.
+The RTL was frozen at commit f977c12. From there on an RTL change needs a
+reason from a report, a review or a failing test. Two have followed: the
+egress skid entry (c5ba092) and the registered reset crossings (bc53b2f),
+which is the last change to rtl/ and macros/. The outline that the 52%
+starting utilization gave was fixed at the freeze, and
+signoff/outrigger.toml holds its widths and heights as goals.
 
 =======  ==========  ==========  ============
 outline  width       height      area

@@ -75,10 +75,13 @@ conservative for the macros.
 ## RTL freeze
 
 The RTL was frozen at commit f977c12 with the outline above (die
-26,585 um2, core 24,863 um2). One change followed, with a report as its
-reason: the egress skid entry (commit c5ba092), because `out_ready`
+26,585 um2, core 24,863 um2). Two changes followed, each with its
+reason. The egress skid entry (commit c5ba092) came because `out_ready`
 reached the egress word count through eight gates with 30.6 ps of slack
-at SS on route-5. The outline did not change.
+at SS on route-5. The registered reset crossings (commit bc53b2f) came
+because each reset's asynchronous assertion reached registers of the
+other clock domain with no edge of their clock between (DR-14). The
+outline did not change.
 
 ## Layout of the repository
 
