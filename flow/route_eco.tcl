@@ -40,30 +40,8 @@ foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLA
     error "route_eco: no SLVT twin of $master for [$inst getName]"
   }
   $inst swapMaster $twin
-  dict set swapped [$inst getName] $master
+  dict set swapped [$inst getName] 1
   puts "route_eco: [$inst getName] from $master to [$twin getName] for the slew at $pin"
-}
-
-# A net that still misses with the SLVT driver is too long for that
-# driver (223 um from a BUFx3 in release-1.1's first build). Its driver
-# goes back to LVT, and a repeater goes halfway between the driver and the
-# centre of the loads once the incremental route has started.
-set report $reports/route_eco_slew_swapped.rpt
-tee -quiet -file $report {report_check_types -max_slew -violators -digits 3}
-set stream [open $report]
-set text [read $stream]
-close $stream
-set long_nets {}
-foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $text] {
-  set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
-  set inst [[$net getFirstOutput] getInst]
-  set name [$inst getName]
-  if {[dict exists $swapped $name]} {
-    $inst swapMaster [[ord::get_db] findMaster [dict get $swapped $name]]
-    dict unset swapped $name
-    puts "route_eco: $name back to [[$inst getMaster] getName], as the slew at $pin still misses"
-  }
-  dict set long_nets [$net getName] 1
 }
 
 set masters {}
@@ -71,29 +49,6 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-
-# Repeaters on the long nets
-set microns [$block getDbUnitsPerMicron]
-foreach name [dict keys $long_nets] {
-  set net [$block findNet $name]
-  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
-  set x 0
-  set y 0
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      incr x $pin_x
-      incr y $pin_y
-      incr count
-    }
-  }
-  set middle_x [expr {($driver_x + $x / $count) / 2.0 / $microns}]
-  set middle_y [expr {($driver_y + $y / $count) / 2.0 / $microns}]
-  insert_buffer -net $name -buffer_cell BUFx4f_ASAP7_75t_L -location [list $middle_x $middle_y] \
-    -buffer_name ${name}_repeater -net_name ${name}_repeated
-  puts [format "route_eco: repeater on %s at (%.1f, %.1f) um for %d loads" $name $middle_x $middle_y $count]
-}
 
 # Clock sinks with slow edges
 # Sign-off allows 60 ps of clock slew at TT, which is about 56 ps at SS.
