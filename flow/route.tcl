@@ -48,6 +48,19 @@ if {$::env(ROUTE_STEP) eq "global"} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/groute_congestion_timing.rpt
+
+  # Slew after the timing repairs
+  # The timing repairs and their incremental routes come after
+  # repair_design and can leave a net over the limit. In release-1.1's
+  # first build one net from a BUFx3 reached 366 ps here and 345 ps at
+  # sign-off, against 320.
+  estimate_parasitics -global_routing
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 30 -cap_margin 20
+  set_case_analysis 0 [get_ports scan_en]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/groute_congestion_slew.rpt
   check_placement -verbose
   global_connect
 

@@ -152,7 +152,7 @@ if {![llength $changed]} {
 for {set attempt 1} {1} {incr attempt} {
   set log $reports/route_eco_attempt$attempt.log
   file delete $reports/route_eco_drc.rpt
-  if {![catch {tee -file $log {detailed_route -output_drc $reports/route_eco_drc.rpt -verbose 1}} message]} {
+  if {![catch {tee -file $log [list detailed_route -output_drc $reports/route_eco_drc.rpt -verbose 1]} message]} {
     break
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [read [open $log]]]
