@@ -39,6 +39,9 @@ eco-7                sign-off (GDS)  +15.1   0       -1.4   n/a       28       4
 eco-8                sign-off (GDS)  +28.7   0       +1.5   n/a       0        eco-4 rebuilt at 053f9da, OPEN
 release-1.0-r2 base  sign-off (GDS)  +32.6   0       +1.6   0         0        43,893 cells, 55.3%, PASS, release
 release-1.0-r2 ECO   sign-off (GDS)  +28.7   0       +1.5   n/a       0        44,193 cells, 55.4%, FAIL, release
+release-1.1 first    sign-off (GDS)  +27.4   0       +5.0   0         0        44,737 cells, 55.5%, FAIL, slew
+release-1.1 base     sign-off (GDS)  +22.8   0       +4.1   0         0        44,744 cells, 55.5%, PASS
+release-1.1 ECO      sign-off (GDS)  +19.8   0       +7.8   n/a       561 mkrs 45,049 cells, 55.7%, FAIL, chains
 ===================  ==============  ======  ======  =====  ========  =======  =========================
 
 Verification runs, which decide no layout figure:
@@ -61,13 +64,17 @@ eco-1              ``make eco-check`` on the patched copy: model tests 66 passed
                    at most 10 cycles, state edge and four-state checks pass; sign-off
                    design, bench 16 of 16, coverage 606 of 606 lines and 266 of 266
                    branches, mutants 29 of 30 and 20 of 20; page_cycles 517.6
+bench-3            ``signoff run --only bench`` with the reset crossing run: 16 of 16 on the
+                   registered crossings (bc53b2f); on the RTL before them the new run fails
+                   (``in_ready`` 1 at the ``clk`` edge after ``aresetn`` fell, PAGES_IN read as
+                   ``rst_n`` fell returns 0 for 2) and ``axi_reset`` fails on the restated edge
 =================  ============================================================================
 
 Records: synth-sets.rst, place-1.rst, place-3.rst, place-4.rst,
 route-1.rst, cts-2.rst, route-2.rst, route-3.rst, route-4.rst, route-5.rst, bench-2.rst,
 ir-1.rst, cts-3.rst, route-6.rst (route-6, route-7 and route-8), route-9.rst,
 eco-2.rst, eco-3.rst, eco-4.rst, eco-5.rst, release-1.0.rst, eco-6.rst,
-eco-7.rst, eco-8.rst, release-1.0-r2.rst. From cts-2
+eco-7.rst, eco-8.rst, release-1.0-r2.rst, release-1.1.rst. From cts-2
 on, hold is the worst of the slow and fast corners. Rows that reach
 sign-off give its figures from extracted parasitics, and the others the
 flow's own timing at the last stage reached. DRC counts the router's
