@@ -36,21 +36,19 @@ the ``aclk`` tree is balanced to the ``clk`` tree's insertion delay.
 In shift mode both clocks run at 5.0 ns.
 
 Insertion delay from the pin to the registers, mean over all registers,
-from sign-off on the extracted layouts of both levels (route-9 for the
-base, eco-4 after the ECO):
+from sign-off on the extracted layouts of both levels (release-1.1):
 
 =====================  ========  ========  ========
 clock                  SS        TT        FF
 =====================  ========  ========  ========
-``clk``, base          414 ps    305 ps    243 ps
-``aclk``, base         417 ps    308 ps    243 ps
-``clk``, after ECO     415 ps    306 ps    243 ps
-``aclk``, after ECO    417 ps    308 ps    243 ps
+``clk``, base          406 ps    298 ps    237 ps
+``aclk``, base         394 ps    291 ps    230 ps
+``clk``, after ECO     407 ps    299 ps    238 ps
+``aclk``, after ECO    394 ps    291 ps    230 ps
 =====================  ========  ========  ========
 
-Port registers lie within 31 ps of the mean at SS at both levels (limit
-47 ps). The
-chip's tree must deliver both clocks so that these delays, not zero, are
+Port registers lie within 36 ps of the mean at SS at both levels (limit
+47 ps). The chip's tree must deliver both clocks so that these delays, not zero, are
 what its own registers see across the boundary.
 
 Resets
@@ -107,20 +105,19 @@ behind them sees a registered ready, so a beat that was already on its
 way when ``out_ready`` fell waits in the skid entry. It still feeds the
 counter events for accepted descriptors and pages, which reach the clock
 gates of the BYTES_OUT and PAGES_OUT counters at the west end of the
-strip. That path is the block's worst setup path: 32.6 ps at SS through
-four cells and two wire repeaters in the base (route-9), and 28.7 ps
-after the ECO (eco-4), whose descriptor logic adds load on the same
-path. So the 400 ps budget on
+strip. That path is the block's worst setup path: 22.8 ps at SS through
+three cells in the base (release-1.1), and 19.8 ps after the ECO, whose
+descriptor logic adds load on the same path. So the 400 ps budget on
 ``out_ready`` has little in hand and must be met in full on the chip's
 side.
 
-Hold has little in hand at FF. In the base (release-1.0-r2) the worst paths
-are ``in_valid`` to its two capture registers, 1.6 and 1.9 ps with the
-budget's minimum input delay of 0 ps, and the ingress hold registers to
-the page buffer macros' data pins, 2.6 and 4.0 ps. The chip must
-therefore hold ``in_valid`` until the block's clock has reached its
-registers, and it must time the block's register paths again at FF, flat,
-with the block's netlist and SPEF. The block was signed off with a BUFx2
+Hold has little in hand at FF. In the base (release-1.1) the worst
+paths run from registers to macro pins: a T2_2 index flop to its macro's
+read address (4.1 ps), the chip enable of a page buffer macro (5.9 ps) and
+the T8 table's write data (6.7 ps, the flow's own timing). ``in_valid`` keeps 20.1 ps to its
+capture registers with the budget's minimum input delay of 0 ps. The chip
+must time the block's register paths again at FF, flat, with the block's
+netlist and SPEF. The block was signed off with a BUFx2
 on its clock pins, and the chip's tree will arrive with another slew and
 another common path, so the hold of the Liberty views is not final.
 
@@ -157,9 +154,9 @@ writes the points, and the [power] table of each level's sign-off
 configuration holds them.
 
 The static drop budget is 3% of 0.7 V per rail for the block alone.
-Sign-off gave 1.38% on VDD and 1.44% on VSS at the bumps, with 150.4 mW at
-TT on the bench's workload (route-9), and the same drop with 150.6 mW
-after the ECO (eco-4). The chip's own drop above the bumps
+Sign-off gave 1.38% on VDD and 1.69% on VSS at the bumps, with 150.6 mW at
+TT on the bench's workload (release-1.1), and the same drop with 150.8 mW
+after the ECO. The chip's own drop above the bumps
 comes on top of this and must be budgeted at the chip level. Sign-off adds
 the specification's macro power (5 mW for each page and output buffer
 macro, 4 mW for each table macro) to what the macros' Liberty views state,
@@ -234,11 +231,10 @@ file                               content
 ``final.spef``                     extracted parasitics
 =================================  ===================================================
 
-Both sets of release 1.0 were built by one ``make signoff`` in a clean
-checkout (release-1.0-r2), from final databases that are route-9's and
-eco-4's layouts. The base's views are signed off. The ECO's are not,
-since its sign-off is still open on its rerouted-net goal (see the
-README).
+Both sets of release 1.1 were built by make runs in one clean checkout
+(release-1.1). The base's views are signed off. The ECO's are not, since
+its sign-off is open on its rerouted-net goal and two of its scan chain
+links are broken (see the README).
 
 Each Liberty view is written in a run of its own with one corner loaded,
 because with several corners loaded the fast view takes the slow corner's

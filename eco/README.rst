@@ -177,14 +177,19 @@ for the base, and the GDS is streamed the same way.
 Results
 -------
 
-On route-9's database the script added 300 cells (155 of the change,
-103 repeaters on the SEED and load nets, and 42 hold buffers on the new
-scan paths), removed and moved none, and resized one base inverter. The
-incremental route converged to 0 markers in eight passes (eco-3, eco-4).
-The signed-off figures are in runs/eco-4.rst. Every target of the
-specification holds after the ECO, and the worst seeded index path (bank
-T2_3) keeps 28.9 ps at SS. The ECO's goal on rerouted nets is missed
-(790 against 500), as signoff/pending explains, so its sign-off is
-SIGNOFF OPEN, and a release run fails on it (runs/release-1.0.rst, runs/release-1.0-r2.rst).
-The held route met the goal in eco-7 but left a layout that fails LVS,
-DRC and hold (runs/eco-7.rst).
+On release-1.1's base database the script added 305 cells (155 of the
+change and 150 by repair), removed and moved none, and resized one base
+inverter. Its incremental route stopped once on DRT-1231, removed that
+net's wires and ran again, and then stood at 561 markers through its
+passes, about 300 of them the M1 and M2 spacing markers that any
+incremental route on this base reports. Sign-off's routing, DRC and LVS
+checks pass on the result, and every target of the specification holds:
+setup +19.8 ps and hold +7.8 ps at their worst corners, and the worst
+seeded index path (bank T2_2) keeps 95.0 ps at SS. The ECO is not signed
+off. Its goal on rerouted nets is missed (798 against 500), and two scan
+chain links are broken on its database (chains 2 and 10), as
+signoff/pending explains (runs/release-1.1.rst). On release 1.0's base
+(route-9) the same script added 300 cells and routed to 0 markers in eight
+passes (runs/eco-4.rst, runs/release-1.0-r2.rst). The held route met the
+goal in eco-7 but left a layout that fails LVS, DRC and hold
+(runs/eco-7.rst).
