@@ -159,6 +159,48 @@ def scan_only(iterm):
     return all(scan_only(load) for load in loads)
 
 
+def buffer_output(iterm):
+    # The output net of a buffer or hold buffer whose input is iterm
+    inst = iterm.getInst()
+    if iterm.getMTerm().getName() != "A" or not inst.getMaster().getName().startswith(("BUF", "HB")):
+        return None
+    return inst.findITerm("Y").getNet()
+
+
+def leads_to_scan(iterm):
+    # A load that reaches a scan input or scan output, through buffers if any
+    if is_scan_input(iterm):
+        return True
+    net = buffer_output(iterm)
+    if net is None:
+        return False
+    if any(bterm.getName().startswith("scan_out") for bterm in net.getBTerms()):
+        return True
+    return any(leads_to_scan(load) for load in net.getITerms() if not load.isOutputSignal())
+
+
+def functional_loads(net):
+    # The loads of a register output that take its salted value. A buffer
+    # that leads only to functional loads moves whole. A buffer that also
+    # leads to a scan input (a hold buffer on a chain link that also drives
+    # logic) stays on the register's output with its scan loads, and only
+    # the functional loads behind it move, so the salted value reaches no
+    # scan input and the chain link keeps its buffers.
+    found = []
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal() or scan_only(iterm):
+            continue
+        behind = buffer_output(iterm)
+        if behind is not None and leads_to_scan(iterm):
+            ports = [bterm.getName() for bterm in behind.getBTerms() if not bterm.getName().startswith("scan_out")]
+            if ports:
+                fail(f"net {behind.getName()} leads to a scan input and to ports {ports}")
+            found.extend(functional_loads(behind))
+        else:
+            found.append(iterm)
+    return found
+
+
 def clock_port(net, cache):
     # The port behind a clock leaf when only buffers lie between them
     name = net.getName()
@@ -741,8 +783,7 @@ def main():
         index_n = edit.output(index)
         if index_n.getBTerms():
             fail(f"{index.getName()} drives a port")
-        loads = [iterm for iterm in index_n.getITerms()
-                 if not iterm.isOutputSignal() and not scan_only(iterm)]
+        loads = functional_loads(index_n)
         if not loads:
             fail(f"{index.getName()} has no functional loads")
         salted_n = edit.net(f"u_matcher.u_t2_{number}.seed_index_n_{bit}")
