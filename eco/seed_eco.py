@@ -179,26 +179,36 @@ def leads_to_scan(iterm):
     return any(leads_to_scan(load) for load in net.getITerms() if not load.isOutputSignal())
 
 
-def functional_loads(net):
-    # The loads of a register output that take its salted value. A buffer
-    # that leads only to functional loads moves whole. A buffer that also
-    # leads to a scan input (a hold buffer on a chain link that also drives
-    # logic) stays on the register's output with its scan loads, and only
-    # the functional loads behind it move, so the salted value reaches no
-    # scan input and the chain link keeps its buffers.
-    found = []
+def salting_point(net):
+    # Where the salted index starts on a register's output: the net from
+    # which the XNOR takes the index, and the functional loads that take
+    # its output. A buffer that leads only to functional loads moves whole.
+    # A buffer that also leads to a scan input (a hold buffer on a chain
+    # link that also drives logic) stays with its scan loads, the logic
+    # behind it moves, and the XNOR takes the index from that buffer's
+    # output. So the salted value reaches no scan input, the chain link
+    # keeps its buffers, and the logic keeps the delay that hold repair
+    # gave it in the base.
+    tap = net
+    loads = []
+    mixed = []
     for iterm in net.getITerms():
         if iterm.isOutputSignal() or scan_only(iterm):
             continue
         behind = buffer_output(iterm)
         if behind is not None and leads_to_scan(iterm):
-            ports = [bterm.getName() for bterm in behind.getBTerms() if not bterm.getName().startswith("scan_out")]
-            if ports:
-                fail(f"net {behind.getName()} leads to a scan input and to ports {ports}")
-            found.extend(functional_loads(behind))
+            mixed.append(behind)
         else:
-            found.append(iterm)
-    return found
+            loads.append(iterm)
+    if len(mixed) > 1:
+        fail(f"net {net.getName()} has {len(mixed)} buffers that lead to scan inputs and to logic")
+    for behind in mixed:
+        ports = [bterm.getName() for bterm in behind.getBTerms() if not bterm.getName().startswith("scan_out")]
+        if ports:
+            fail(f"net {behind.getName()} leads to a scan input and to ports {ports}")
+        tap, deeper = salting_point(behind)
+        loads.extend(deeper)
+    return tap, loads
 
 
 def clock_port(net, cache):
@@ -783,16 +793,17 @@ def main():
         index_n = edit.output(index)
         if index_n.getBTerms():
             fail(f"{index.getName()} drives a port")
-        loads = functional_loads(index_n)
+        tap, loads = salting_point(index_n)
         if not loads:
             fail(f"{index.getName()} has no functional loads")
         salted_n = edit.net(f"u_matcher.u_t2_{number}.seed_index_n_{bit}")
         for iterm in loads:
             edit.connect(iterm, salted_n)
         edit.cell(XNOR, f"u_matcher.u_t2_{number}.seed_index_xnor_{bit}",
-                  {"A": index_n, "B": held_n[(number, bit)], "Y": salted_n},
+                  {"A": tap, "B": held_n[(number, bit)], "Y": salted_n},
                   centre([index] + [iterm.getInst() for iterm in loads]))
-        print(f"seed_eco: {index.getName()} salted, {len(loads)} loads moved")
+        behind = "" if tap == index_n else f", index taken behind the buffers at net {tap.getName()}"
+        print(f"seed_eco: {index.getName()} salted, {len(loads)} loads moved{behind}")
 
     # Egress seeds
     # Slot i loads while s1_first is high and the compressing slot (the
