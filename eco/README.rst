@@ -118,7 +118,13 @@ are these:
    through an OAI22 multiplexer while ``s1_first`` is high.
 3. The functional loads of each ``s2_set`` flop's QN move to an XNOR of
    that QN and the seed copy's QN, which is the inverted seeded index.
-   Loads that lead only to scan inputs stay on the flop.
+   Loads that lead only to scan inputs stay on the flop. A buffer that
+   leads to a scan input and to logic as well (a hold buffer on a chain
+   link that also drives logic) stays too, the logic behind it moves, and
+   the XNOR takes the index from that buffer's output, so no scan input
+   sees the seed and the logic keeps the buffer's delay. On the base
+   database two index flops have such a buffer, ``u_t2_0.s2_set[1]`` and
+   ``u_t2_3.s2_set[0]``, and the script names the net that it taps.
 4. Egress gets its 16 ``page_seed`` flops beside the descriptor registers,
    with their load enables from ``s1_first`` and ``read_slot``, an OAI22
    slot select on ``page_slot``, and an AO21 in front of the D pin of
