@@ -36,7 +36,7 @@ the ``aclk`` tree is balanced to the ``clk`` tree's insertion delay.
 In shift mode both clocks run at 5.0 ns.
 
 Insertion delay from the pin to the registers, mean over all registers,
-from sign-off on the extracted layouts of both levels (release-1.1):
+from sign-off on the extracted layouts of both levels (release-1.2):
 
 =====================  ========  ========  ========
 clock                  SS        TT        FF
@@ -106,12 +106,12 @@ way when ``out_ready`` fell waits in the skid entry. It still feeds the
 counter events for accepted descriptors and pages, which reach the clock
 gates of the BYTES_OUT and PAGES_OUT counters at the west end of the
 strip. That path is the block's worst setup path: 22.8 ps at SS through
-three cells in the base (release-1.1), and 19.8 ps after the ECO, whose
+three cells in the base (release-1.2), and 19.2 ps after the ECO, whose
 descriptor logic adds load on the same path. So the 400 ps budget on
 ``out_ready`` has little in hand and must be met in full on the chip's
 side.
 
-Hold has little in hand at FF. In the base (release-1.1) the worst
+Hold has little in hand at FF. In the base (release-1.2) the worst
 paths run from registers to macro pins: a T2_2 index flop to its macro's
 read address (4.1 ps), the chip enable of a page buffer macro (5.9 ps) and
 the T8 table's write data (6.7 ps, the flow's own timing). ``in_valid`` keeps 20.1 ps to its
@@ -155,7 +155,7 @@ configuration holds them.
 
 The static drop budget is 3% of 0.7 V per rail for the block alone.
 Sign-off gave 1.38% on VDD and 1.69% on VSS at the bumps, with 150.6 mW at
-TT on the bench's workload (release-1.1), and the same drop with 150.8 mW
+TT on the bench's workload (release-1.2), and the same drop with 150.8 mW
 after the ECO. The chip's own drop above the bumps
 comes on top of this and must be budgeted at the chip level. Sign-off adds
 the specification's macro power (5 mW for each page and output buffer
@@ -231,10 +231,10 @@ file                               content
 ``final.spef``                     extracted parasitics
 =================================  ===================================================
 
-Both sets of release 1.1 were built by make runs in one clean checkout
-(release-1.1). The base's views are signed off. The ECO's are not, since
-its sign-off is open on its rerouted-net goal and two of its scan chain
-links are broken (see the README).
+Both sets of release 1.2 were built by one make run in a clean checkout
+(release-1.2). The base's views are signed off. The ECO's are not, since
+its sign-off is open on two of its own goals, rerouted nets and added
+cells (see the README).
 
 Each Liberty view is written in a run of its own with one corner loaded,
 because with several corners loaded the fast view takes the slow corner's

@@ -183,19 +183,19 @@ for the base, and the GDS is streamed the same way.
 Results
 -------
 
-On release-1.1's base database the script added 305 cells (155 of the
-change and 150 by repair), removed and moved none, and resized one base
+On release-1.2's base database the script added 306 cells (155 of the
+change and 151 by repair), removed and moved none, and resized one base
 inverter. Its incremental route stopped once on DRT-1231, removed that
-net's wires and ran again, and then stood at 561 markers through its
-passes, about 300 of them the M1 and M2 spacing markers that any
-incremental route on this base reports. Sign-off's routing, DRC and LVS
-checks pass on the result, and every target of the specification holds:
-setup +19.8 ps and hold +7.8 ps at their worst corners, and the worst
-seeded index path (bank T2_2) keeps 95.0 ps at SS. The ECO is not signed
-off. Its goal on rerouted nets is missed (798 against 500), and two scan
-chain links are broken on its database (chains 2 and 10), as
-signoff/pending explains (runs/release-1.1.rst). On release 1.0's base
-(route-9) the same script added 300 cells and routed to 0 markers in eight
+net's wires and ran again, and then stood at 559 markers through its
+passes, which sign-off's fresh check of the final database does not find.
+Sign-off's routing, DRC and LVS checks pass on the result, every own
+check passes, the scan chains among them, and every target of the
+specification holds: setup +19.2 ps and hold +7.9 ps at their worst
+corners, and the worst seeded index path (bank T2_2) keeps 94.8 ps at SS.
+The ECO is not signed off. Its goals on rerouted nets (801 against 500)
+and added cells (306 against 305) are missed, as signoff/pending explains
+(runs/release-1.2.rst). On release 1.0's base
+(route-9) the script as it then was added 300 cells and routed to 0 markers in eight
 passes (runs/eco-4.rst, runs/release-1.0-r2.rst). The held route met the
 goal in eco-7 but left a layout that fails LVS, DRC and hold
 (runs/eco-7.rst).

@@ -42,6 +42,10 @@ release-1.0-r2 ECO   sign-off (GDS)  +28.7   0       +1.5   n/a       0        4
 release-1.1 first    sign-off (GDS)  +27.4   0       +5.0   0         0        44,737 cells, 55.5%, FAIL, slew
 release-1.1 base     sign-off (GDS)  +22.8   0       +4.1   0         0        44,744 cells, 55.5%, PASS
 release-1.1 ECO      sign-off (GDS)  +19.8   0       +7.8   n/a       561 mkrs 45,049 cells, 55.7%, FAIL, chains
+eco-9                ECO repair      n/a     n/a     n/a    n/a       n/a      +307 cells, stopped
+eco-10               sign-off (GDS)  +19.2   0       +7.9   n/a       559 mkrs 45,050 cells, 55.7%, FAIL, goals
+release-1.2 base     sign-off (GDS)  +22.8   0       +4.1   0         0        44,744 cells, 55.5%, PASS, release
+release-1.2 ECO      sign-off (GDS)  +19.2   0       +7.9   n/a       559 mkrs 45,050 cells, 55.7%, OPEN, goals
 ===================  ==============  ======  ======  =====  ========  =======  =========================
 
 Verification runs, which decide no layout figure:
@@ -74,7 +78,8 @@ Records: synth-sets.rst, place-1.rst, place-3.rst, place-4.rst,
 route-1.rst, cts-2.rst, route-2.rst, route-3.rst, route-4.rst, route-5.rst, bench-2.rst,
 ir-1.rst, cts-3.rst, route-6.rst (route-6, route-7 and route-8), route-9.rst,
 eco-2.rst, eco-3.rst, eco-4.rst, eco-5.rst, release-1.0.rst, eco-6.rst,
-eco-7.rst, eco-8.rst, release-1.0-r2.rst, release-1.1.rst. From cts-2
+eco-7.rst, eco-8.rst, release-1.0-r2.rst, release-1.1.rst, release-1.2.rst (eco-9, eco-10
+and release-1.2). From cts-2
 on, hold is the worst of the slow and fast corners. Rows that reach
 sign-off give its figures from extracted parasitics, and the others the
 flow's own timing at the last stage reached. DRC counts the router's

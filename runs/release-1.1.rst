@@ -124,6 +124,8 @@ removed that net's wires and ran again, and then stood at 561 markers
     EOL                  0      7      0      0      0      0      0      0
     Metal Spacing      104    189      0      4      0      0      0      0
     Recheck              1     19      0     12      0      1      0      0
+    Short                0    138      1     16      0      0      0      0
+    eolKeepOut           0     54      0      6      0      0      0      0
 
 The M1 and M2 spacing markers match those of the routed-database stage's
 trial above, so they come with any incremental route on this base and
